@@ -1,0 +1,683 @@
+Trigger engine interface
+========================
+
+The trigger engine watches the merged header stream of a PCIe Gen2 x1 link. It pairs every
+completion with its non-posted request in a tag table, judges each header and each timeout
+against up to 16 trigger conditions, runs the conditions through a four-level sequencer, and
+drives four trigger outputs and a summary FIFO for the capture controller. This document
+specifies what you see at the ports and in the registers. It is written so that a testbench
+or a software emulation of a trace can be built from it alone.
+
+All numbers are given for the planned ``NUM_CONDITIONS`` of 12. The parameter accepts 8 to
+16, and every rule below holds for any value in that range.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 80 MHz (12.5 ns).
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low. Asserts asynchronously, releases synchronously inside.
+   * - ``hdr_valid``
+     - in
+     - core_clk
+     - A header is presented in this cycle. There is no backpressure.
+   * - ``hdr_data[127:0]``
+     - in
+     - core_clk
+     - TLP header, DW0 in bits 127:96, DW1 in 95:64, DW2 in 63:32, DW3 in 31:0.
+   * - ``hdr_timestamp[31:0]``
+     - in
+     - core_clk
+     - Arrival time of the header, in the front end's timestamp units.
+   * - ``trig_out[3:0]``
+     - out
+     - core_clk
+     - Trigger outputs. Each pulse lasts one cycle.
+   * - ``fifo_rd_en``
+     - in
+     - core_clk
+     - Pops the head record when ``fifo_empty`` is low. Ignored while it is high.
+   * - ``fifo_rd_data[63:0]``
+     - out
+     - core_clk
+     - Head record of the summary FIFO. Valid while ``fifo_empty`` is low.
+   * - ``fifo_empty``
+     - out
+     - core_clk
+     - The summary FIFO shows no record.
+   * - ``apb_clk``
+     - in
+     -
+     - APB clock, 40 MHz (25 ns), asynchronous to ``core_clk``.
+   * - ``apb_rst_n``
+     - in
+     - async
+     - APB reset, active low.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - apb_clk
+     - APB3 control.
+   * - ``apb_paddr[11:0]``
+     - in
+     - apb_clk
+     - Byte address. Bits 1:0 are ignored.
+   * - ``apb_pwdata[31:0]``
+     - in
+     - apb_clk
+     - Write data.
+   * - ``apb_prdata[31:0]``
+     - out
+     - apb_clk
+     - Read data, valid in the cycle in which ``apb_pready`` is high.
+   * - ``apb_pready``
+     - out
+     - apb_clk
+     - Ends the access phase.
+   * - ``apb_pslverr``
+     - out
+     - apb_clk
+     - The transfer had no effect because the core domain was in reset.
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - static
+     - Scan shift enable and test mode. Both must be 0 in functional operation.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in/out
+     - shift clocks
+     - Scan chains. Chain 0 is in the ``apb_clk`` domain, chains 1 to 7 in ``core_clk``.
+
+Every output is driven from a register, except ``scan_out``, which comes from the last flop
+of each chain.
+
+Clocks and resets
+-----------------
+
+The two clocks are asynchronous. Every configuration and status register is in the
+``core_clk`` domain. The APB slave runs on ``apb_clk`` and passes each access to the core
+domain through a request and acknowledge handshake.
+
+Each reset is active low, asserts asynchronously and is released inside the block by a
+two-flop synchronizer in its own clock domain. Both clocks must run while either reset is
+asserted. The minimum lengths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it must cover
+   * - ``core_rst_n``
+     - 4 ``apb_clk`` cycles (100 ns)
+     - The APB side sees the core reset through its synchronizer and drops a pending
+       request before the core samples requests again.
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles (100 ns)
+     - The core side sees the request fall and drops its acknowledge before the APB side
+       can raise a new request.
+
+The derivation of both lengths is in the plan, section Reset.
+
+**Core reset alone.** Every core flop is cleared, the configuration registers included.
+``trig_out`` is low and ``fifo_empty`` is high from the first ``core_clk`` edge of the reset
+until the FIFO receives a new record. Records held in the FIFO are lost. Headers are not
+accepted. An APB transfer that meets the core reset completes with ``apb_pslverr`` high and
+no effect, and a read returns 0. After the release, the clear walk runs (below).
+
+**APB reset alone.** The APB slave returns to idle and ``apb_pready`` stays low while the
+reset is asserted. A transfer in progress is abandoned. If the core side had already taken
+its request, the access is still performed in the core domain, so an abandoned write may
+take effect. The core domain and its traffic are not disturbed.
+
+**Clear walk.** After ``core_rst_n`` is released, the engine writes outstanding = 0 into
+every tag entry and valid = 0 into every shadow entry, one entry per cycle, which takes 512
+cycles. Until it ends, ``STATUS.ready`` reads 0, ``hdr_valid`` is ignored and the timeout
+scanner raises no event. APB accesses work during the walk. The walk also repairs the SRAMs
+after scan shift, which leaves them with arbitrary contents.
+
+The timing after the release is exact. Let edge e be the first ``core_clk`` edge at which
+``core_rst_n`` is sampled high. The first header accepted is the one sampled at edge e + 520,
+and ``STATUS.ready`` reads 1 from then on. This document numbers the cycles from that edge:
+cycle n is sampled at edge e + 520 + n.
+
+Header intake
+-------------
+
+The block accepts one header in every cycle in which ``hdr_valid`` is high and the engine
+is ready, with no dead time. Headers are processed in arrival order.
+
+Header fields
+~~~~~~~~~~~~~
+
+Fields are taken from the TLP header as the PCI Express Base Specification defines them.
+DWn[31] is the most significant bit of byte 4n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Location
+   * - Fmt[2:0], Type[4:0]
+     - DW0[31:29], DW0[28:24]
+   * - Attr[2], Attr[1:0]
+     - DW0[18], DW0[13:12]
+   * - Length[9:0] (0 means 1024 DW)
+     - DW0[9:0]
+   * - Requester ID, Tag, Last DW BE, First DW BE (requests and posted headers)
+     - DW1[31:16], DW1[15:8], DW1[7:4], DW1[3:0]
+   * - Address[31:2] (3DW header, Fmt[0] = 0)
+     - DW2[31:2]
+   * - Address[63:32], Address[31:2] (4DW header, Fmt[0] = 1)
+     - DW2[31:0], DW3[31:2]
+   * - Completion status, Byte count (0 means 4096)
+     - DW1[15:13], DW1[11:0]
+   * - Requester ID, Tag, Lower address (completions)
+     - DW2[31:16], DW2[15:8], DW2[6:0]
+
+Classification
+~~~~~~~~~~~~~~
+
+The type code is {Fmt[1], Type[3:0]}. It tells apart every non-posted request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Headers (Fmt, Type)
+     - Byte count of the request
+   * - Request, memory read
+     - MRd (000/001, 00000), MRdLk (000/001, 00001)
+     - From Length and the byte enables, as for the Byte Count of a read completion
+   * - Request, I/O and configuration
+     - IORd, IOWr (000/010, 00010), CfgRd0, CfgWr0 (000/010, 00100), CfgRd1, CfgWr1
+       (000/010, 00101)
+     - 4
+   * - Request, AtomicOp
+     - FetchAdd (010/011, 01100), Swap (010/011, 01101)
+     - Length x 4
+   * - Request, AtomicOp
+     - CAS (010/011, 01110)
+     - Length x 2
+   * - Completion
+     - Cpl, CplD (000/010, 01010), CplLk, CplDLk (000/010, 01011)
+     -
+   * - Other
+     - Every other header (posted writes, messages, prefixes)
+     -
+
+For a memory read the byte count is Length x 4, less the disabled bytes before the first
+enabled byte of First DW BE and after the last enabled byte of Last DW BE. With Length 1,
+it is the span of First DW BE, and 1 when First DW BE is 0. A byte count of 4096 is held as
+0, as in the Byte Count field.
+
+Side and table index
+~~~~~~~~~~~~~~~~~~~~
+
+The requester ID of a header (DW1 for requests and other headers, DW2 for completions) is
+compared with ``DEVICE_REQUESTER_ID`` and ``HOST_REQUESTER_ID``. The side is 1 (device) if it
+equals the device ID, else 0 (host) if it equals the host ID. If it equals neither, the
+requester mismatch flag is set and the side reads 0. The table index is {side, tag}, 512
+entries.
+
+Tag table
+---------
+
+Each entry holds the request's timestamp, address, length, byte enables, type code,
+attributes, an outstanding bit, the byte count remaining and the completion count. Requests
+and completions act on their entry as follows.
+
+**Request.** The request writes its whole entry: outstanding = 1, remaining = its byte count,
+completion count = 0. It also writes the shadow entry: valid = 1 and the current coarse time.
+If the entry was already outstanding, the duplicate tag flag is set, and the new request
+replaces the old one.
+
+**Completion.** The completion reads its entry.
+
+- If the entry is not outstanding, the unexpected completion flag is set and nothing is
+  written. The event is not paired.
+- Otherwise the event is paired. The completion count becomes the stored count plus 1
+  (saturating at 127). The completion's bytes are 0 for a completion without data (Fmt[1]
+  = 0), else its Length x 4 less Lower address[1:0]. The remaining count decreases by those
+  bytes, and reaches zero if they are at least the remaining count.
+- The entry is closed, with outstanding = 0 and remaining = 0, when the remaining count
+  reaches zero, for any completion without data, and for any status other than Successful
+  Completion. The shadow entry's valid bit is cleared by the same rule and in the same write.
+  Otherwise only word 3 of the entry (remaining, completion count, outstanding) is written.
+
+**Checks on a paired completion with Successful Completion status.**
+
+- Byte count error: the Byte count field differs from the remaining count before this
+  completion (both held modulo 4096).
+- Lower address error, for memory reads only: Lower address differs from the low 7 bits of
+  (start address + bytes already returned). The start address is {Address[6:2], the offset
+  of the first enabled byte of First DW BE}, and the bytes already returned are the
+  request's byte count less the remaining count before this completion.
+
+With any other status, neither check is made.
+
+**Requester mismatch.** A header whose requester ID matches neither configured ID is judged
+by the conditions with its flag set, and with the kind and fields of its header. It never
+reads or writes the table or the shadow and is never paired, so it cannot disturb a live
+entry.
+
+**Back-to-back headers on one entry.** Every header sees the effect of every earlier header,
+at any distance, including 1 (split completions of one read back to back). The result of a
+sequence of headers is exactly that of applying them one at a time in arrival order. There
+is no exception at distances 1 to 4, and no header is stalled.
+
+Event record
+------------
+
+Every accepted header gives one event on the header lane. The conditions judge these fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Value
+   * - event type
+     - 16
+     - [15:14] kind (0 other, 1 request, 2 completion), [13] 0, [12:8] request type code,
+       [7:5] Fmt of this header, [4:0] Type of this header. The request type code is the
+       header's own type code for requests and other headers, and the stored type code of
+       the entry for paired completions (0 for unpaired ones).
+   * - status
+     - 8
+     - [7:5] completion status (0 for requests and other headers), [4] duplicate tag,
+       [3] unexpected completion, [2] requester mismatch, [1] lower address error,
+       [0] byte count error
+   * - requester
+     - 17
+     - [16] side, [15:0] requester ID
+   * - tag
+     - 8
+     - The header's tag
+   * - paired
+     - 1
+     - A completion whose entry was outstanding
+   * - latency
+     - 32
+     - For a paired completion, its timestamp less the request's timestamp, modulo 2^32
+   * - address
+     - 48
+     - Address[49:2]. Valid for requests and posted memory writes (from the header) and for
+       paired completions (from the entry). An address with any of bits 63:50 set is high.
+   * - completion count
+     - 7
+     - For a paired completion, the completion count after this completion
+
+Timeout scanner
+---------------
+
+A 40-bit cycle counter holds n in cycle n, so it is 0 in the first cycle after the clear walk.
+Coarse time is count[39:9], one tick every 512 cycles. The shadow holds, for each entry, a
+valid bit and the 31-bit coarse time of the cycle in which its request was presented. In
+cycle n, the scanner examines entry n mod 512, so every entry is examined exactly once per
+tick. The age of a valid entry is the coarse time of cycle n less its issue time, modulo
+2^31. Limit k (``TIMEOUT_LIMIT_k``, 0 disables it) is hit when the age equals it. A valid
+entry with at least one hit gives one event on the timeout lane, which carries the side, the
+tag, the age and the set of limits hit. Because the age repeats only after 2^31 ticks, an
+entry that is never completed repeats its events after 2^40 cycles (about 3.8 hours).
+
+The examination in cycle n sees the table as left by every header presented in cycle n - 3
+or earlier, and by none presented later. So a request presented in cycles n - 2 to n is not
+yet valid there, and an entry closed by a completion presented in cycles n - 2 to n still
+counts as valid there. The entry's next examination, 512 cycles later, sees both. The
+examination's event is judged as if it were a header presented in cycle n, so its trigger
+comes in cycle n + 8.
+
+A header event and a timeout event can be judged in the same cycle, each by the conditions of
+its own lane.
+
+Trigger conditions
+------------------
+
+Condition c is enabled by ``CONTROL.enable`` and watches one lane (``CONTROL.lane``).
+
+**Header lane.** An event qualifies when every part below holds. A part whose enable bit is 0
+always holds. The masked matches have no enable: a mask of 0 always matches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Holds when
+   * - type
+     - (event type XOR value) AND mask is 0, with ``TYPE_MATCH``
+   * - status
+     - (status XOR value) AND mask is 0, with ``STATUS_MATCH``
+   * - requester
+     - (requester XOR ``REQUESTER_VALUE``) AND ``REQUESTER_MASK`` is 0
+   * - latency (``CONTROL.latency``)
+     - the event is paired and ``LATENCY_LOW`` <= latency <= ``LATENCY_HIGH``
+   * - address (``CONTROL.address``)
+     - the address is valid and not high, and low <= address <= high, where low and high
+       are the 48-bit values of ``ADDRESS_LOW`` and ``ADDRESS_HIGH``
+   * - split (``CONTROL.split``)
+     - the event is paired and completion count >= ``CONTROL.split_bound``
+
+**Timeout lane.** An event qualifies when it hit a limit in ``CONTROL.limit_mask``, and
+(side XOR ``REQUESTER_VALUE[16]``) AND ``REQUESTER_MASK[16]`` is 0. The other parts are not
+used.
+
+**Occurrence.** A condition fires on every Nth qualifying event, N = ``OCCURRENCE`` (0 and 1
+both fire on every one). ``QUALIFIED_COUNT`` counts qualifying events. A write to
+``CONTROL`` or ``OCCURRENCE`` restarts the occurrence count.
+
+Sequencer
+---------
+
+The sequencer has four levels, and works on the vector F of conditions that fired in a cycle.
+Levels 0 to ``SEQ_CONTROL.last_level`` are used in order. At level n, A is any fired
+condition in ``LEVEL_n_MASK_A`` and B any in ``LEVEL_n_MASK_B``.
+
+- While waiting for A, A opens the window, and the level then waits for B. A B in the same
+  cycle as the opening A does not count. If ``MASK_A`` is 0, the level waits for B at once,
+  with no window.
+- While waiting for B, B completes the level. Otherwise an A renews the window. A window of
+  W cycles accepts B in the W cycles that follow the latest A. When it expires without B, the
+  sequence restarts at level 0, waiting for A. A window of 0 never expires.
+- When level n completes, output n pulses if ``SEQ_CONTROL.output_enable[n]`` is 1. After
+  the last used level, the sequence restarts at level 0, else it moves to level n+1. In both
+  cases it waits for A, and the events of the completing cycle are not applied to the new
+  level. The same holds for an expiring cycle.
+
+While ``SEQ_CONTROL.enable`` is 0, the sequencer stays at level 0 and no output pulses. A
+write to ``SEQ_CONTROL`` restarts the sequence at level 0.
+
+Prescalers and trigger outputs
+------------------------------
+
+Each output has a prescaler with divisor N = ``PRESCALE_n``. It passes every Nth pulse of
+its level to ``trig_out[n]``, the first of them being the Nth after reset or after a write
+to ``PRESCALE_n``. N of 0 or 1 passes every pulse, so the highest threshold of a set of
+prescaled triggers is never scaled down (STAR EMC Requirements Document, section 6.1.9,
+Jets).
+
+**Trigger latency.** A header sampled at ``core_clk`` edge t causes its ``trig_out`` pulse
+in the cycle that begins at edge t + 8, so the register that drives ``trig_out`` is loaded at
+edge t + 8. In cycle numbers, a header presented in cycle n gives its pulse in cycle n + 8.
+The latency is exactly 8 cycles for every trigger, whatever the conditions, levels and
+prescalers. A timeout event of cycle n gives its pulse in cycle n + 8 too.
+
+Summary FIFO
+------------
+
+When any ``trig_out`` bit pulses, one 64-bit record is pushed in that same cycle. The records
+let you check the triggers against a software emulation of the captured trace (STAR EMC
+Requirements Document, section 6.4, Level 0 summary data). The reference model in model/ is
+such an emulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - Trigger mask: the ``trig_out`` bits of this cycle
+   * - 59:44
+     - Fired vector: the conditions fired in the event that completed the level (bit c for
+       condition c; bits at and above ``NUM_CONDITIONS`` are 0)
+   * - 43
+     - Side
+   * - 42:35
+     - Tag
+   * - 34:3
+     - Latency
+   * - 2
+     - Lane: 0 header, 1 timeout
+   * - 1:0
+     - Header lane: [1] paired, [0] any check flag (status bits 4:0). Timeout lane: the
+       lowest limit index hit.
+
+Side, tag and latency come from the header event when a header-lane condition is in the fired
+vector, else from the timeout event, whose latency field is its age in ticks.
+
+The FIFO holds 256 records. A push when it holds 256 is dropped, even if a pop takes place in
+the same cycle, and ``OVERFLOW_COUNT`` counts it. A record pushed into an empty FIFO is shown
+(``fifo_empty`` low) no more than 3 cycles after its push. With ``fifo_empty`` low,
+``fifo_rd_en`` high at an edge pops the head, and the next record is shown in the next cycle
+if the FIFO holds one, so pops can be back to back. Records leave in push order.
+
+APB interface
+-------------
+
+The slave follows APB3. It inserts wait states until the core domain has performed the
+access, so ``apb_pready`` rises 6 to 10 ``apb_clk`` cycles after the setup phase, depending on
+the phase of the two clocks. Reads have no side effects. ``apb_pslverr`` is high only when
+the core domain was in reset. Addresses with no register read 0 and ignore writes.
+
+Registers
+---------
+
+Addresses are byte addresses. Fields not listed read 0 and ignore writes. Every register
+is 0 after the core reset, except ``IDENTIFICATION``.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 8 54
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+   * - 0x000
+     - ``IDENTIFICATION``
+     - RO
+     - [31:16] 0x5447, [15:8] ``NUM_CONDITIONS``, [7:0] revision 0x01
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [0] ready (clear walk done), [1] FIFO empty, [2] FIFO full
+   * - 0x008
+     - ``HOST_REQUESTER_ID``
+     - RW
+     - [15:0]
+   * - 0x00C
+     - ``DEVICE_REQUESTER_ID``
+     - RW
+     - [15:0]
+   * - 0x010 + 4k
+     - ``TIMEOUT_LIMIT_k``, k = 0 to 3
+     - RW
+     - [30:0] age in ticks of 512 cycles, 0 disables the limit
+   * - 0x020
+     - ``HEADER_COUNT``
+     - RC
+     - [31:0] headers accepted, wrapping
+   * - 0x024
+     - ``DUPLICATE_COUNT``
+     - RC
+     - [15:0] requests flagged duplicate tag, saturating
+   * - 0x028
+     - ``UNEXPECTED_COUNT``
+     - RC
+     - [15:0] unexpected completions, saturating
+   * - 0x02C
+     - ``MISMATCH_COUNT``
+     - RC
+     - [15:0] headers flagged requester mismatch, saturating
+   * - 0x030
+     - ``LOWER_ADDRESS_COUNT``
+     - RC
+     - [15:0] lower address errors, saturating
+   * - 0x034
+     - ``BYTE_COUNT_COUNT``
+     - RC
+     - [15:0] byte count errors, saturating
+   * - 0x038
+     - ``TIMEOUT_COUNT``
+     - RC
+     - [15:0] timeout events, saturating
+   * - 0x03C
+     - ``OVERFLOW_COUNT``
+     - RC
+     - [15:0] records dropped at a full FIFO, saturating
+   * - 0x040
+     - ``FIFO_LEVEL``
+     - RO
+     - [8:0] records held, 0 to 256
+
+RC registers are read-only counters that a write of any value clears. A write and a count in
+the same cycle leave 0.
+
+Sequencer registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 8 54
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+   * - 0x100
+     - ``SEQ_CONTROL``
+     - RW
+     - [0] enable, [5:4] last level, [11:8] output enable for levels 0 to 3
+   * - 0x104
+     - ``SEQ_STATUS``
+     - RO
+     - [1:0] current level, [2] waiting for B
+   * - 0x110 + 0x10n
+     - ``LEVEL_n_MASK_A``, n = 0 to 3
+     - RW
+     - [15:0] conditions that are A
+   * - 0x114 + 0x10n
+     - ``LEVEL_n_MASK_B``
+     - RW
+     - [15:0] conditions that are B
+   * - 0x118 + 0x10n
+     - ``LEVEL_n_WINDOW``
+     - RW
+     - [31:0] window in cycles, 0 never expires
+   * - 0x180 + 4n
+     - ``PRESCALE_n``
+     - RW
+     - [15:0] divisor of output n
+
+Mask bits at and above ``NUM_CONDITIONS`` read 0 and ignore writes.
+
+Condition registers
+~~~~~~~~~~~~~~~~~~~
+
+Condition c occupies 0x200 + 0x40c to 0x23C + 0x40c, for c below ``NUM_CONDITIONS``.
+Offsets are within that block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 8 54
+
+   * - Offset
+     - Register
+     - Access
+     - Fields
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - [0] enable, [1] lane (0 header, 1 timeout), [2] latency part, [3] address part,
+       [4] split part, [11:8] limit mask, [22:16] split bound
+   * - 0x04
+     - ``TYPE_MATCH``
+     - RW
+     - [15:0] value, [31:16] mask
+   * - 0x08
+     - ``STATUS_MATCH``
+     - RW
+     - [7:0] value, [15:8] mask
+   * - 0x0C
+     - ``REQUESTER_VALUE``
+     - RW
+     - [16:0] {side, requester ID}
+   * - 0x10
+     - ``REQUESTER_MASK``
+     - RW
+     - [16:0]
+   * - 0x14
+     - ``LATENCY_LOW``
+     - RW
+     - [31:0]
+   * - 0x18
+     - ``LATENCY_HIGH``
+     - RW
+     - [31:0]
+   * - 0x1C
+     - ``ADDRESS_LOW_0``
+     - RW
+     - [31:0] Address[33:2] of the low bound
+   * - 0x20
+     - ``ADDRESS_LOW_1``
+     - RW
+     - [15:0] Address[49:34] of the low bound
+   * - 0x24
+     - ``ADDRESS_HIGH_0``
+     - RW
+     - [31:0] Address[33:2] of the high bound
+   * - 0x28
+     - ``ADDRESS_HIGH_1``
+     - RW
+     - [15:0] Address[49:34] of the high bound
+   * - 0x2C
+     - ``OCCURRENCE``
+     - RW
+     - [15:0] fire on every Nth qualifying event
+   * - 0x30
+     - ``QUALIFIED_COUNT``
+     - RC
+     - [31:0] qualifying events, wrapping
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two headers on one {side, tag}, at any distance
+     - As if applied one at a time in arrival order (Tag table).
+   * - Scanner examination in cycle n and a header on the same entry
+     - The examination sees the header if it was presented in cycle n - 3 or earlier, else
+       not (Timeout scanner). The SRAM ports' same-edge collision never shows.
+   * - Header-lane and timeout-lane conditions fire in one cycle
+     - Both are in the fired vector. The record takes side, tag and latency from the
+       header lane (Summary FIFO).
+   * - Push and pop at a full FIFO
+     - The push is dropped and counted, the pop takes place.
+   * - Push and pop at an empty FIFO
+     - The pop is ignored, the record is shown within 3 cycles.
+   * - APB write to a condition, sequencer or prescaler register while events use it
+     - The order is free. Each pipeline stage uses the value it sees at its own edge, so an
+       event in flight can be judged partly with the old value. Reconfigure a condition
+       while it is disabled.
+   * - APB write to an RC counter in a cycle in which it counts
+     - The counter reads 0 afterwards.
+   * - Sequencer window expiry, A and B in one cycle
+     - B completes the level, otherwise A renews the window, otherwise the window expires.
+   * - Traffic across a core reset
+     - Headers before the reset are lost with their pending triggers. Headers during the
+       reset and the clear walk are ignored. Entries of requests seen before the reset are
+       not outstanding afterwards, so their completions are unexpected.
+   * - APB transfer across a core reset
+     - Completes with ``apb_pslverr`` and no effect if the core was in reset when the core
+       side would have taken it.
+   * - APB transfer across an APB reset
+     - Abandoned. A write already taken by the core side takes effect.
