@@ -32,7 +32,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload +seed=1", "+test=cases +seed=2", "+test=table +seed=3", "+test=timeout +seed=4", "+test=sequencer +seed=5", "+test=fifo +seed=6", "+test=conditions +seed=7", "+test=registers +seed=8", "+test=random +seed=9", "+test=reset_core +seed=10", "+test=reset_apb +seed=11", "+test=reset_both +seed=12"]
   },
   "spec": "doc/interface.rst",
   "model": "model/trigger_model.py",

@@ -99,8 +99,8 @@ Ports
      - shift clocks
      - Scan chains. Chain 0 is in the ``apb_clk`` domain, chains 1 to 7 in ``core_clk``.
 
-Every output is driven from a register, except ``scan_out``, which comes from the last flop
-of each chain.
+Every output is driven from a register, except ``apb_pready``, a register gated low by the
+APB reset, and ``scan_out``, which comes from the last flop of each chain.
 
 Clocks and resets
 -----------------
@@ -125,21 +125,30 @@ asserted. The minimum lengths are:
        request before the core samples requests again.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles (100 ns)
-     - The core side sees the request fall and drops its acknowledge before the APB side
-       can raise a new request.
+     - Margin for integration. The handshake needs only a pulse that clears the reset
+       synchronizer, because the APB side waits until its synchronizers hold sampled values.
 
 The derivation of both lengths is in the plan, section Reset.
 
 **Core reset alone.** Every core flop is cleared, the configuration registers included.
 ``trig_out`` is low and ``fifo_empty`` is high from the first ``core_clk`` edge of the reset
 until the FIFO receives a new record. Records held in the FIFO are lost. Headers are not
-accepted. An APB transfer that meets the core reset completes with ``apb_pslverr`` high and
-no effect, and a read returns 0. After the release, the clear walk runs (below).
+accepted. A transfer whose setup phase is sampled from 4 ``apb_clk`` cycles after
+``core_rst_n`` falls until 2 cycles after it rises completes with ``apb_pslverr`` high,
+``apb_prdata`` 0 and no effect. A transfer in progress when ``core_rst_n`` falls completes
+the same way, or normally if the core domain had already performed it (a write is then
+cleared by the reset, and a read returns the value from before it). No transfer begun before
+a core reset is performed after it. From 5 ``apb_clk`` cycles after ``core_rst_n`` rises,
+transfers complete normally. When both resets are released together, a transfer set up in
+the first two ``apb_clk`` cycles after the release waits until the APB side's synchronizers
+hold sampled values, and then either completes normally or with ``apb_pslverr``, depending on
+the phase of the two clocks. After the release, the clear walk runs (below).
 
 **APB reset alone.** The APB slave returns to idle and ``apb_pready`` stays low while the
 reset is asserted. A transfer in progress is abandoned. If the core side had already taken
 its request, the access is still performed in the core domain, so an abandoned write may
-take effect. The core domain and its traffic are not disturbed.
+take effect. A transfer that the master keeps across the reset is performed as a new
+transfer after it. The core domain and its traffic are not disturbed.
 
 **Clear walk.** After ``core_rst_n`` is released, the engine writes outstanding = 0 into
 every tag entry and valid = 0 into every shadow entry, one entry per cycle, which takes 512
@@ -319,6 +328,10 @@ Every accepted header gives one event on the header lane. The conditions judge t
      - 7
      - For a paired completion, the completion count after this completion
 
+Latency and completion count read 0 for an event that is not paired. An unpaired completion
+has request type code 0, the same as MRd, so a type match on completions of memory reads
+should also require the paired bit through the latency or split part.
+
 Timeout scanner
 ---------------
 
@@ -374,7 +387,8 @@ always holds. The masked matches have no enable: a mask of 0 always matches.
 used.
 
 **Occurrence.** A condition fires on every Nth qualifying event, N = ``OCCURRENCE`` (0 and 1
-both fire on every one). ``QUALIFIED_COUNT`` counts qualifying events. A write to
+both fire on every one). ``QUALIFIED_COUNT`` counts qualifying events, before the occurrence
+divider. A disabled condition has no qualifying events. A write to
 ``CONTROL`` or ``OCCURRENCE`` restarts the occurrence count.
 
 Sequencer
@@ -447,24 +461,30 @@ Side, tag and latency come from the header event when a header-lane condition is
 vector, else from the timeout event, whose latency field is its age in ticks.
 
 The FIFO holds 256 records. A push when it holds 256 is dropped, even if a pop takes place in
-the same cycle, and ``OVERFLOW_COUNT`` counts it. A record pushed into an empty FIFO is shown
-(``fifo_empty`` low) no more than 3 cycles after its push. With ``fifo_empty`` low,
-``fifo_rd_en`` high at an edge pops the head, and the next record is shown in the next cycle
-if the FIFO holds one, so pops can be back to back. Records leave in push order.
+the same cycle, and ``OVERFLOW_COUNT`` counts it. ``FIFO_LEVEL`` counts the records pushed and
+not yet popped, shown or not. A record pushed in cycle n (the cycle of its ``trig_out``
+pulse) is shown from cycle n + 2, or from the cycle after the record ahead of it is popped,
+whichever is later. With ``fifo_empty`` low, ``fifo_rd_en`` high at an edge pops the head,
+so pops can be back to back. Records leave in push order.
 
 APB interface
 -------------
 
 The slave follows APB3. It inserts wait states until the core domain has performed the
-access, so ``apb_pready`` rises 6 to 10 ``apb_clk`` cycles after the setup phase, depending on
-the phase of the two clocks. Reads have no side effects. ``apb_pslverr`` is high only when
+access. The access phase, counting the cycle with ``apb_pready``, lasts 6 or 7 ``apb_clk``
+cycles when the slave is idle, and 8 or 9 when the transfer follows the previous one back to
+back, depending on the phase of the two clocks. A transfer set up in the first two cycles
+after the APB reset ends takes 8 to 11. A transfer that finds the core domain in reset ends
+in its first access cycle. The slave takes a transfer on ``apb_psel``, in its setup phase, or
+in its access phase while the previous transfer's handshake is still closing, so it does not
+need ``apb_penable``. Reads have no side effects. ``apb_pslverr`` is high only when
 the core domain was in reset. Addresses with no register read 0 and ignore writes.
 
 Registers
 ---------
 
 Addresses are byte addresses. Fields not listed read 0 and ignore writes. Every register
-is 0 after the core reset, except ``IDENTIFICATION``.
+is 0 after the core reset, except ``IDENTIFICATION`` and ``STATUS``, which reads 0x2.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -555,7 +575,8 @@ Sequencer registers
    * - 0x104
      - ``SEQ_STATUS``
      - RO
-     - [1:0] current level, [2] waiting for B
+     - [1:0] current level, [2] waiting for B (the level has seen its A, or its ``MASK_A``
+       is 0; 0 while the sequencer is disabled)
    * - 0x110 + 0x10n
      - ``LEVEL_n_MASK_A``, n = 0 to 3
      - RW
@@ -663,7 +684,7 @@ Requests that meet on one resource
    * - Push and pop at a full FIFO
      - The push is dropped and counted, the pop takes place.
    * - Push and pop at an empty FIFO
-     - The pop is ignored, the record is shown within 3 cycles.
+     - The pop is ignored, the record is shown 2 cycles after its push.
    * - APB write to a condition, sequencer or prescaler register while events use it
      - The order is free. Each pipeline stage uses the value it sees at its own edge, so an
        event in flight can be judged partly with the old value. Reconfigure a condition
@@ -677,7 +698,8 @@ Requests that meet on one resource
        reset and the clear walk are ignored. Entries of requests seen before the reset are
        not outstanding afterwards, so their completions are unexpected.
    * - APB transfer across a core reset
-     - Completes with ``apb_pslverr`` and no effect if the core was in reset when the core
-       side would have taken it.
+     - Completes with ``apb_pslverr``, ``apb_prdata`` 0 and no effect, unless the core
+       domain had performed it before the reset. No transfer begun before a core reset is
+       performed after it (Clocks and resets).
    * - APB transfer across an APB reset
      - Abandoned. A write already taken by the core side takes effect.

@@ -1,4 +1,4 @@
-/* Approved cell list: one allowed cell and one cell for each rule */
+/* Cells for the approved list check */
 library ("forbidden_cells") {
     delay_model : "table_lookup";
     time_unit : "1ns";

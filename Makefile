@@ -1,0 +1,113 @@
+# Trigger engine
+
+include flow/config.mk
+
+DESIGN_JSON ?= design.json
+BUILD ?= build
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+KIT_DIR := $(BUILD)/kit
+FLOW_OUT := $(BUILD)/flow
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SDC_FILE := constraints/trigger_engine.sdc
+
+# Settings that every tool sees
+export KIT_DIR TOP RTL_FILES SDC_FILE THREADS
+export FLOW_DIR := flow
+export OUT_DIR := $(FLOW_OUT)
+export TMPDIR := /tmp
+SETTINGS := $(shell sed -n 's/^\([A-Z_0-9]*\) ?=.*/\1/p' flow/config.mk)
+export $(SETTINGS)
+SETTING_VALUES := $(foreach name,$(SETTINGS),--value "$(name)=$($(name))")
+
+HASH := $(PYTHON) scripts/stage_inputs.py
+RUN := $(PYTHON) scripts/run_stage.py
+KIT_VIEWS := $(KIT_DIR)/approved_ss_100C_1v60.lib $(KIT_DIR)/approved_ff_n40C_1v95.lib $(KIT_DIR)/cells.lef
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+.DELETE_ON_ERROR:
+.PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place flow \
+	check-cells check-floorplan early ci test-cells test-floorplan tests clean-flow FORCE
+
+all: flow
+
+# Approved cells and run-time SRAM views
+kit: $(KIT_DIR)/kit.done
+
+$(KIT_DIR)/kit.inputs: FORCE
+	@$(HASH) $@ scripts/approved_cells.py scripts/sram_views.py
+
+$(KIT_DIR)/kit.done: $(KIT_DIR)/kit.inputs
+	$(PYTHON) scripts/approved_cells.py build --out $(KIT_DIR)
+	$(PYTHON) scripts/sram_views.py --out $(KIT_DIR)/sram
+	touch $@
+
+# Flow stages: each reruns when the content of its inputs changes
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+macros: $(FLOW_OUT)/3_macros.odb
+pins: $(FLOW_OUT)/4_pins.odb
+tapcells: $(FLOW_OUT)/5_tapcells.odb
+grid: $(FLOW_OUT)/6_grid.odb
+scan: $(FLOW_OUT)/7_scan.odb
+global_place: $(FLOW_OUT)/8_global_place.odb
+place: $(FLOW_OUT)/9_place.odb
+flow: place
+
+$(FLOW_OUT)/1_synth.inputs: $(KIT_DIR)/kit.done FORCE
+	@$(HASH) $@ flow/scripts/1_synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(KIT_DIR)/approved_ss_100C_1v60.lib \
+		$(KIT_DIR)/approved_cells.txt $(SETTING_VALUES) --value "TOP=$(TOP)"
+
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.inputs
+	$(RUN) 1_synth --out $(FLOW_OUT) -- $(YOSYS) -c flow/scripts/1_synth.tcl
+	$(PYTHON) scripts/synth_report.py $(FLOW_OUT)/synth_hier_stat.txt | tee $(FLOW_OUT)/synth_units.txt
+
+# One OpenROAD stage: $(1) is its name, $(2) the file it starts from
+define stage
+$(FLOW_OUT)/$(1).inputs: $(2) FORCE
+	@$$(HASH) $$@ flow/scripts/$(1).tcl $(2) $$(FLOW_LIB) $$(SDC_FILE) $$(KIT_VIEWS) $$(HEADER_PIN_ORDER) $$(SETTING_VALUES)
+
+$(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).inputs
+	$$(RUN) $(1) --out $$(FLOW_OUT) -- stdbuf -oL -eL $$(OPENROAD) -no_init -no_splash -exit flow/scripts/$(1).tcl
+endef
+
+$(eval $(call stage,2_floorplan,$(FLOW_OUT)/1_synth.v))
+$(eval $(call stage,3_macros,$(FLOW_OUT)/2_floorplan.odb))
+$(eval $(call stage,4_pins,$(FLOW_OUT)/3_macros.odb))
+$(eval $(call stage,5_tapcells,$(FLOW_OUT)/4_pins.odb))
+$(eval $(call stage,6_grid,$(FLOW_OUT)/5_tapcells.odb))
+$(eval $(call stage,7_scan,$(FLOW_OUT)/6_grid.odb))
+$(eval $(call stage,8_global_place,$(FLOW_OUT)/7_scan.odb))
+$(eval $(call stage,9_place,$(FLOW_OUT)/8_global_place.odb))
+
+# Checks on the placed design
+check-cells: $(FLOW_OUT)/9_place.odb
+	$(PYTHON) scripts/approved_cells.py instances $(FLOW_OUT)/9_place.def --kit $(KIT_DIR)
+
+check-floorplan: $(FLOW_OUT)/9_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_OUT)/9_place.def --settings flow/config.mk \
+		--chains $(FLOW_OUT)/scan_chains.txt --header-order $(HEADER_PIN_ORDER)
+
+early: $(FLOW_OUT)/9_place.odb
+	$(SIGNOFF) run signoff/trigger_engine.toml --early $(FLOW_OUT)/9_place.odb
+
+# Flow through placement and its checks, as CI runs them
+ci: flow check-cells check-floorplan early
+
+# Tests of the project's own scripts
+test-cells: kit
+	$(PYTHON) tests/cases/test_approved_cells.py --kit $(KIT_DIR)
+
+test-floorplan: $(FLOW_OUT)/9_place.odb
+	$(PYTHON) tests/cases/test_check_floorplan.py --def $(FLOW_OUT)/9_place.def --chains $(FLOW_OUT)/scan_chains.txt
+
+tests: test-cells test-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_OUT)
+
+FORCE:

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was read against the requirements by engineers who had no part in it, working
+concrete cases through it. Each row gives the failing case, its severity, the fix taken into
+the specification and the design, and the test or run that shows the fixed behaviour. Bench
+runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - ``core_rst_n`` held low with APB idle: no write enable is high, so no gated
+       configuration register is clocked, configuration stays unknown, and the first header
+       after reset drives an unknown value onto ``trig_out``.
+     - serious
+     - Every configuration clock gate is also enabled while the core reset is asserted.
+     - bench ``registers`` (every register reads its reset value after a core reset);
+       four-state reset simulation
+   * - DR-2
+     - A core reset in mid-traffic, or power-up, leaves stale or random outstanding bits and
+       shadow valid bits: false duplicate-tag flags and timeouts for requests never seen.
+     - serious
+     - A 512-cycle clear walk after the release writes outstanding = 0 and valid = 0; the
+       intake and the scanner are idle until it ends, and ``STATUS.ready`` shows it.
+     - bench ``reset_core`` (reset with tags outstanding, the same tags reused, no timeout
+       events); gate-level runs from random starts
+   * - DR-3
+     - Host MRd tag 0x05 outstanding; a header from requester 0x0101, which matches neither
+       configured ID, with tag 0x05 would map to the host side and overwrite the entry.
+     - serious
+     - A header with the requester mismatch flag is judged but never reads or writes the
+       table or the shadow and is never a forwarding source.
+     - bench ``table``; case ``tag_table``; protocol model of the tag pipeline
+   * - DR-4
+     - A final completion clears entry 5 through port 0 on the edge at which the sweep reads
+       entry 5 through port 1; the macro does not order the two, so a timeout is false or
+       lost once in 512 writes.
+     - serious
+     - The sweep takes W's word when W writes the entry it reads on that edge. The
+       specification states which headers an examination sees (presented 3 or more cycles
+       before it).
+     - bench ``timeout`` and case ``timeout_collision`` (offsets 0 to 5); protocol model of
+       the tag pipeline with the bypass removed finds the fault
+   * - DR-5
+     - The shadow macro turned by 90 degrees has its met4 supply bars parallel to the met5
+       straps, so its supply pins connect to nothing.
+     - serious
+     - S is placed unrotated (R0 or MX) in the bottom-left corner.
+     - floorplan check in CI (macro orientation); sign-off ``grid`` and ``macros``
+   * - DR-6
+     - The SRAM address and write-mask pins allow 0.04 ns of slew, which no approved buffer
+       meets at the slow corner, so all 150 such pins fail the electrical check.
+     - serious
+     - Each wrapper drives those pins through its own ``clkinv_8``, placed at the pin by the
+       floorplan script. Pins that still miss are listed with the SDC's limit and the
+       measured slew.
+     - sign-off ``electrical``; run record with the measured slews
+   * - DR-7
+     - A 5 ns core reset during a write with acknowledge high: the APB side drops its
+       request only after the core has sampled it again, so the write is repeated although
+       ``apb_pslverr`` was returned.
+     - minor
+     - The minimum ``core_rst_n`` length is 4 ``apb_clk`` cycles with both clocks running
+       (plan, section Reset).
+     - bench ``reset_core`` and ``reset_both`` (reset at minimum length in each cycle of
+       the handshake)
+   * - DR-8
+     - With coarse time from count[31:9], a lost completion repeats all four timeout events
+       every 53.7 s.
+     - minor
+     - 40-bit counter and 31-bit coarse issue time; the events repeat after 2^40 cycles.
+     - model tests of the age arithmetic across the coarse wrap
+   * - DR-9
+     - A header-lane and a timeout-lane condition complete a level in one cycle; the record
+       has room for one side, tag and latency.
+     - minor
+     - Side, tag and latency come from the header lane when it fired, and a flag bit names
+       the lane.
+     - bench ``sequencer`` and case ``sequencer``
+   * - DR-10
+     - The plan would set ``NUM_CONDITIONS`` to come near the 36,000-cell estimate.
+     - not accepted
+     - No change. The requirements accept 8 to 16 conditions, each is function that a user
+       programs, and nothing is added that serves no function.
+     - cell count at the first synthesis, recorded with the chosen value in the plan
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R2-1
+     - A read presented during the clear walk is ignored; its completion after the walk
+       finds an entry whose timestamp was never written, and a latency-only condition fires
+       on a random latency. A request also read the old entry's timestamp.
+     - serious
+     - The event record carries a paired bit, set only for a completion whose entry was
+       outstanding. The latency and split parts need it, and the address part needs it for
+       completions. Latency reads 0 when not paired.
+     - bench ``table`` and ``reset_core``; case ``tag_table``
+   * - R2-2
+     - An Unsupported Request to a 512-byte read returns no data, so the remaining count
+       never reaches 0; the entry stays open, times out and flags the next request with the
+       tag as a duplicate.
+     - serious
+     - One close rule for the table and the shadow: the remaining count reaches 0, a
+       completion without data, or any unsuccessful status.
+     - bench ``table``; case ``tag_table``; protocol models
+   * - R2-3
+     - An APB reset clears the holding registers while the core samples them, so the core
+       can write a mix of old and cleared bits; a core reset clears read data that the APB
+       side is about to return.
+     - serious
+     - The address, write data, direction and read data holding registers have no reset and
+       are loaded only for a new transfer. Each minimum reset length covers the other side's
+       last use of them.
+     - bench ``reset_apb``, ``reset_core`` and ``reset_both`` in each cycle of the
+       handshake
+   * - R2-4
+     - The duplicate-tag, requester-mismatch, lower-address and byte-count results have no
+       condition part, summary flag or register, so the checks have no effect.
+     - serious
+     - The status byte of the event record holds the completion status and five check
+       flags, matched under a mask. The two free record flags give paired and any check
+       flag. Saturating counters count each result.
+     - bench ``conditions`` and ``table``; case ``workload``
+   * - R2-5
+     - Window 100, A at cycles 0 and 90, B at 110: the window opened at 0 expires at 100 and B
+       is missed, although it came 20 cycles after an A.
+     - serious
+     - Every A renews the window while the level waits for B. When B, A and expiry meet, B
+       completes the level, else A renews the window.
+     - bench ``sequencer``; case ``sequencer``

@@ -1,0 +1,208 @@
+Trigger engine plan
+===================
+
+The trigger engine is the hard block of the protocol analyzer that decides when the capture
+controller stops. It taps the merged header stream of a PCIe Gen2 x1 link between a host
+and an SSD, pairs each completion with its non-posted request, and judges every paired
+event against programmable trigger conditions. It is built in sky130 on the foundry's
+yield-approved subset of sky130_fd_sc_hd, with seven kit SRAM macros, and closes at 80 MHz.
+The chip has one engine, so this block is the full size.
+
+What you see at the ports and registers is in the interface specification (Trigger engine
+interface). This document gives the structure behind it: the pipeline, the units, the
+clocks and resets, the floorplan and the derivation of the main sizes.
+
+Block at a glance
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top module and level
+     - ``trigger_engine``, one flat hard block
+   * - Clocks
+     - ``core_clk`` 80 MHz, ``apb_clk`` 40 MHz, asynchronous
+   * - Modes
+     - ``func``, ``shift`` (scan shift, both clocks at 20 MHz)
+   * - Throughput
+     - one header per cycle, no dead time, 80 M headers/s
+   * - Trigger latency
+     - 8 cycles, fixed
+   * - Conditions
+     - ``NUM_CONDITIONS``, 8 to 16
+   * - Memories
+     - five 512 x 32 (``sky130_sram_2kbyte_1rw1r_32x512_8``), two 256 x 32
+       (``sky130_sram_1kbyte_1rw1r_32x256_8``)
+   * - Cell library
+     - sky130_fd_sc_hd, approved subset, built by ``scripts/approved_cells.py``
+   * - Supplies
+     - ``VPWR``, ``VGND``; SRAM ``vccd1`` and ``vssd1`` join them
+
+Pipeline
+--------
+
+A header is sampled into the intake register at edge E0 and its trigger register is loaded
+at E8. Every stage takes one cycle, no stage stalls, and each header takes the same path,
+so the latency is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Stage
+     - Edge
+     - Work
+   * - intake
+     - E0
+     - register header and timestamp, with nothing ahead of the flops
+   * - decode
+     - E1
+     - classify, form the {side, tag} index, address port 1 of the tag macros, compute the
+       forwarding hits against the three younger writes, precompute the completion's bytes
+       and the lower-address inputs
+   * - read
+     - E2
+     - register the tag-table read data (the macros give it after the falling edge)
+   * - update
+     - E3
+     - forwarding mux, byte-count check and subtract, latency subtract, all checks; load
+       the write-back register W and the event record
+   * - broadcast
+     - E4
+     - W writes port 0; the event record is copied into one register copy per group of
+       four conditions and one for the summary path
+   * - compare
+     - E5
+     - masked matches and range comparators of each condition
+   * - fire
+     - E6
+     - qualify and occurrence count; fired vector
+   * - sequence
+     - E7
+     - sequencer levels and windows
+   * - trigger
+     - E8
+     - prescalers, ``trig_out`` register, summary record pushed
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+Port 1 of each tag macro is addressed with header k's index at edge k + 1, and the write of
+header k is latched by port 0 at edge k + 4. A read therefore misses the writes of the three
+headers before it, and the write of header k - 3 is latched on the same edge as the read of
+header k, which the macro does not order. Three forwarding registers hold the index, the
+write mask and the words of those headers: W (k - 1), W1 (k - 2) and W2 (k - 3). The newest
+hit wins. The hit flags are computed at decode, one stage early, so that the only one-cycle
+loop is W, the forwarding mux, the byte-count subtract and compare, and W again. A header
+with a requester mismatch writes nothing and is never a forwarding source.
+
+Tag entry
+~~~~~~~~~
+
+Each entry is 128 bits, one 32-bit word in each of the four tag macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - request timestamp [31:0]
+   * - 1
+     - address [33:2]
+   * - 2
+     - address [49:34], length (10), first DW BE (4), high-address flag (1), spare (1)
+   * - 3
+     - last DW BE (4), type code (5), attributes (3), outstanding (1), byte count
+       remaining (12), completion count (7)
+
+A request writes all four words; a completion writes word 3 alone.
+
+Timeout scanner
+~~~~~~~~~~~~~~~
+
+The shadow macro holds a valid bit and the 31-bit coarse issue time of each entry. It is
+written by the same W register as the tag table and is swept through port 1, one entry per
+cycle. When W writes the entry that the sweep reads on the same edge, the sweep takes W's
+word instead of the macro's output. A 40-bit cycle counter gives the coarse time, so a lost
+completion repeats its timeout events only after 2^40 cycles (design review DR-8).
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. SRAMs, clock gates and synchronizers
+sit behind the wrappers ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - ``header_intake``
+     - intake register, decode, index, early forwarding hits
+   * - ``tag_table``
+     - four ``sram_512x32``, read register, forwarding registers and mux, completion checks,
+       event record, clear walk
+   * - ``timeout_scanner``
+     - ``sram_512x32`` shadow, sweep, 40-bit counter, four limit compares
+   * - ``event_broadcast``
+     - event-record copies, one for each group of four conditions and one for the record
+   * - ``trigger_condition``
+     - registers, masked matches, latency, address and split parts, occurrence count
+   * - ``trigger_sequencer``
+     - four levels of "A, then B within a window" with restart
+   * - ``trigger_prescaler``
+     - divide-by-N of one output, ``trig_out`` register
+   * - ``summary_fifo``
+     - two ``sram_256x32``, pointers, two-entry prefetch
+   * - ``apb_bridge``
+     - APB3 slave in ``apb_clk``, request and acknowledge handshake into ``core_clk``
+   * - ``config_registers``
+     - global registers and counters, unit decode, pipelined read mux
+
+Clocks
+------
+
+``core_clk`` clocks everything except the APB slave. It enters on the notch edge near the
+inner corner, close to the middle of its loads, and its tree balances the registers with the
+14 SRAM clock pins. Configuration registers sit behind integrated clock gates
+(``sdlclkp``), whose test enable is ``scan_en``. ``apb_clk`` clocks the APB slave and its
+half of the handshake, a small tree at the left edge.
+
+The two clocks are asynchronous. Only the handshake crosses between them: the request level
+into ``core_clk`` and the acknowledge level and the core reset state into ``apb_clk``, each
+through ``sync_2ff``. The address, write data, direction and read data are held stable by
+the handshake while the other side samples them, so they need no synchronizer. The timing
+constraints bound each crossing with a maximum delay instead of a false path.
+
+.. include:: reset.rst
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W by H with W = 2H, and its top-right quarter is
+notched out for the front end's decode logic. Headers enter on the two notch edges, the
+trigger outputs and the FIFO read port leave on the bottom edge toward the capture
+controller, and APB and scan sit on the left edge. Signals use met1 to met4, and met5
+carries the power straps that the chip shares.
+
+Macro placement follows the data flow. The tag macros sit about 450 um from the inner
+corner, T0 and T1 along the top edge of the left leg and T2 and T3 along the bottom edge
+under the notch, so that the decode and update logic at the inner corner reaches all four.
+The shadow S sits in the bottom-left corner, unrotated, because its vertical met4 supply bars
+must cross the horizontal met5 straps. The FIFO macros F0 and F1 sit on the bottom edge,
+left of the trigger and FIFO pin field at the middle of the bottom edge. The conditions fill
+the band between the inner corner and the left edge, and APB and the configuration
+registers sit at the left edge.
+
+Test
+----
+
+Every flop except the two reset synchronizers is a scan flop (``sdfxtp``, the only approved
+one), so every flop takes a synchronous reset. In ``shift``, ``scan_en`` and ``scan_mode`` are
+1, the clock gates pass the clock and the reset synchronizers are bypassed. Chain 0 holds the
+``apb_clk`` flops and chains 1 to 7 the ``core_clk`` flops, stitched by location, so no chain
+mixes clocks and no lockup latch is needed.

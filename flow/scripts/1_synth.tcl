@@ -1,0 +1,71 @@
+# Synthesis
+
+yosys -import
+
+set kit $::env(KIT_DIR)
+set top $::env(TOP)
+set out $::env(OUT_DIR)
+
+# Read the approved cells and the SRAM views as black boxes
+read_liberty -lib $kit/approved_ss_100C_1v60.lib
+foreach lib [glob $kit/sram/*_ss_100C_1v60.lib] {
+    read_liberty -lib $lib
+}
+
+# Elaborate with one module per instance
+read_slang --keep-hierarchy --top $top {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Keep the replicated event copies apart, since opt_merge would fold equal registers into one
+setattr -set keep 1 event_broadcast*/t:\$*dff*
+
+# Generic synthesis
+synth -top $top -run :fine
+opt -fast -full
+memory_map
+opt -full
+techmap
+opt -fast
+
+# Keep register names for equivalence checking
+splitnets
+yosys rename -wire t:\$_*DFF*
+
+# Map flops to dfxtp and the reset synchronizers to dfrtp
+dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFF_PN0_ 01
+set flops {}
+foreach cell {dfxtp_1 dfrtp_1} {
+    lappend flops sky130_fd_sc_hd__$cell
+}
+set others {}
+foreach line [split [read [open $kit/approved_cells.txt]] "\n"] {
+    if {[regexp {__(df|edf|sdf|dl)} $line] && $line ni $flops} {
+        lappend others -dont_use $line
+    }
+}
+dfflibmap -liberty $kit/approved_ss_100C_1v60.lib {*}$others
+opt -fast
+
+# Map logic for delay at the slow corner
+abc -liberty $kit/approved_ss_100C_1v60.lib -D $::env(SYNTH_DELAY_PS)
+opt_clean
+
+# Tie constants and split internal buses
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+setundef -zero
+splitnets
+opt_clean -purge
+
+# Report the units before flattening
+tee -o $out/synth_hier_stat.txt stat -liberty $kit/approved_ss_100C_1v60.lib
+tee -q -o $out/synth_modules.txt ls
+check -assert -noinit -mapped
+
+# Write the flat netlist
+flatten
+opt_clean -purge
+
+# Buffer ports that share a net or a constant
+insbuf -buf sky130_fd_sc_hd__buf_2 A X
+tee -o $out/synth_stat.txt stat -liberty $kit/approved_ss_100C_1v60.lib
+write_verilog -noexpr -noattr -nohex -nodec $out/1_synth.v

@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+"""Continuous-integration checks"""
+
+import argparse
+import subprocess
+import sys
+import time
+
+# Checks in the order CI runs them
+CHECKS = [
+    ("model tests", ["make", "test-model"]),
+    ("approved cell list rejects a forbidden cell", ["make", "test-cells"]),
+    ("sign-off lock, design, bench and mutants", ["make", "signoff-ci"]),
+    ("flow through global placement", ["make", "global_place"]),
+    ("approved cells in the placed design", ["make", "check-cells"]),
+    ("floorplan and scan targets", ["make", "check-floorplan"]),
+    ("floorplan check rejects a bad input", ["make", "test-floorplan"]),
+    ("early sign-off on the placed database", ["make", "early"]),
+]
+
+
+def run(name, command, log_folder):
+    """Run one check and return True when it passes."""
+    started = time.time()
+    print(f"check: {name} ({' '.join(command)})", flush=True)
+    log_path = f"{log_folder}/{name.replace(' ', '_').replace(',', '')}.log"
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    seconds = time.time() - started
+    passed = result.returncode == 0
+    print(f"  {'PASS' if passed else 'FAIL'} in {seconds:.0f} s, log {log_path}", flush=True)
+    if not passed:
+        with open(log_path) as log:
+            lines = log.readlines()
+        sys.stdout.writelines("    " + line for line in lines[-40:])
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--log-folder", default="build/checks")
+    parser.add_argument("--keep-going", action="store_true",
+                        help="run every check even after a failure")
+    arguments = parser.parse_args()
+
+    subprocess.run(["mkdir", "-p", arguments.log_folder], check=True)
+    passed = 0
+    failed = 0
+    for name, command in CHECKS:
+        if run(name, command, arguments.log_folder):
+            passed += 1
+        else:
+            failed += 1
+            if not arguments.keep_going:
+                break
+    not_run = len(CHECKS) - passed - failed
+    if not_run:
+        print(f"checks not run after the failure: {not_run}")
+    print(f"checks: {passed} passed, {failed + not_run} failed")
+    return 0 if failed == 0 and not_run == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
