@@ -31,7 +31,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place flow \
-	check-cells check-floorplan early ci test-cells test-floorplan tests clean-flow FORCE
+	check-cells check-floorplan early ci test-cells test-floorplan test-flow-checks tests clean-flow FORCE
 
 all: flow
 
@@ -105,7 +105,10 @@ test-cells: kit
 test-floorplan: $(FLOW_OUT)/9_place.odb
 	$(PYTHON) tests/cases/test_check_floorplan.py --def $(FLOW_OUT)/9_place.def --chains $(FLOW_OUT)/scan_chains.txt
 
-tests: test-cells test-floorplan
+test-flow-checks: $(FLOW_OUT)/6_grid.odb
+	$(PYTHON) tests/cases/test_flow_checks.py --out $(FLOW_OUT)
+
+tests: test-cells test-floorplan test-flow-checks
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

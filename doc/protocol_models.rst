@@ -37,25 +37,31 @@ trace, in ``build/model/NAME.log``.
      - no error
      - 266,240
      - 557,056
-     - 5 s
+     - 4 s
    * - ``tag_pipeline``
      - no error
      - 2,363,881
      - 52,935,951
-     - 131 s
+     - 117 s
    * - ``tag_pipeline_no_w2``
      - counterexample
-     - 34,246
+     - 34,183
      - 306,651
-     - 2 s
+     - 1 s
    * - ``tag_pipeline_no_sweep_bypass``
      - counterexample
-     - 19,138
-     - 265,153
+     - 19,489
+     - 265,858
      - 1 s
+   * - ``tag_pipeline_liveness``
+     - no error
+     - 2,363,881
+     - 52,935,951
+     - 623 s
 
 The times are the verifiers' own figures on the project machine. A full ``make model`` takes
-about two and a half minutes, compilation included.
+about two and a half minutes, compilation included. The last run is not part of it (see
+Pipeline model).
 
 Message model
 -------------
@@ -180,8 +186,6 @@ The model fixes a few things that the specification leaves to the design:
   (Trigger engine interface, section Timeout scanner), although W is loaded three cycles
   later. A block that stamps the time of its update stage instead loses a timeout when a
   tick boundary falls between the two, and the model finds that case.
-- An idle entry's remaining count, completion count and word 0 are never used. The model
-  leaves them undefined, so any read of them is an error of the checker.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +209,10 @@ The model fixes a few things that the specification leaves to the design:
      - Invariant: after reset and scan have left any contents in both memories, the walk
        leaves every entry idle before the first header.
 
-Termination is not checked again here. Rumur's liveness search does not finish at this size,
-and it follows from the message model and the checks above, since the pipeline never stalls
-and the drained table equals the reference.
+Termination (from every state the table can return to all idle, with the pipeline drained)
+is checked by a separate run, ``make -C model/murphi liveness``. Rumur's liveness search
+takes about ten minutes at this size, over the limit of the regular run, so the regular run
+leaves it out. Deadlock detection stays on in every run.
 
 Reductions in the pipeline model
 --------------------------------
@@ -215,6 +220,9 @@ Reductions in the pipeline model
 These reductions keep the model under the time limit without removing a behaviour that the
 checks could see.
 
+- An idle entry's remaining count, completion count and word 0 are never used. The model
+  leaves them undefined, in the memories and in every register, so any read of them is an
+  error of the checker.
 - A header's tag is chosen when it is sampled, and its kind and byte count when it reaches
   the update stage. No stage before the update looks at more than the tag, so every header
   sequence is still covered.
@@ -261,6 +269,7 @@ a tick is 512 cycles, and each is a testbench test.
 - Cycle n + 3: a second request on tag t. Its port-1 read is latched at its E1, the edge at
   which port 0 latches the first request's write (E4), and the macro returns the old word 3.
 - The second request is not flagged duplicate tag, although the first is outstanding.
+- In the model's trace, n is cycle 0 and t is tag 0.
 
 With a completion in cycle n + 3 instead, the same run finds the completion flagged
 unexpected and not paired, and, when word 3 comes back new and word 0 old, a pairing with
@@ -274,6 +283,8 @@ the previous request's timestamp.
   latches the request's write, and reads the old, invalid word.
 - The examination must see the request (presented 3 cycles before) with age 1, so limit 0
   is hit. Without the bypass no event is raised.
+- In the model's trace, with a tick of 2 cycles, the request on tag 1 is presented in cycle
+  0 and entry 1 is examined in cycle 3, at age 1.
 
 **Sweep bypass removed, false timeout.** The same run, continued past its first error
 (``--max-errors``), finds the closing case.
@@ -285,6 +296,8 @@ the previous request's timestamp.
   latches the closing write, and reads the old, valid word with age 1.
 - The examination must see the entry closed. Without the bypass limit 0 is hit and a false
   timeout event is raised.
+- In the model's trace, the request on tag 0 is presented in cycle 0, its completion in
+  cycle 1, and entry 0 is examined in cycle 4, at age 2, the second limit.
 
 A duplicate request whose write meets the examination gives a false timeout in the same way,
 with the age of the replaced request.

@@ -33,7 +33,7 @@ def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
         text = Path(path).read_text()
-        for match in re.finditer(r"^\s*MACRO (\S+)(.*?)^\s*END \1", text, re.M | re.S):
+        for match in re.finditer(r"^\s*MACRO (\S+)(.*?)^\s*END\s+\1", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             kind = re.search(r"CLASS\s+(\w+)", match.group(2))
             if size:
@@ -86,6 +86,8 @@ def read_def(path):
     for match in re.finditer(r"(?:\+ ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)",
                              section.group(1) if section else ""):
         layer = match.group(1)
+        if match.group(3) == "DRCFILL":
+            continue
         supply_layers.add(layer)
         if layer == "met4" and match.group(3) == "STRIPE":
             x0, y0 = int(match.group(4)), int(match.group(5))
@@ -267,7 +269,7 @@ def main():
     chains = {}
     for line in args.chains.read_text().splitlines():
         index, name = line.split(maxsplit=1)
-        chains.setdefault(int(index), []).append(name)
+        chains.setdefault(int(index), []).append(name.replace("\\", ""))
     report.check(sorted(chains) == list(range(SCAN_CHAINS)), f"{len(chains)} scan chains ({SCAN_CHAINS} expected)")
     core_lengths = [len(chains[k]) for k in sorted(chains) if k > 0]
     if core_lengths:

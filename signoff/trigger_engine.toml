@@ -121,7 +121,7 @@ driver = "sky130_fd_sc_hd__buf_4"
 # SRAM address and write-mask pins
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "The SRAM views allow 0.04 ns of slew on these pins, which no approved cell meets at ss_100C_1v60 (clkinv_8 into the pin alone gives about 0.05 ns). Each pin is driven by its own clkinv_8 placed at the pin and is held to the SDC's limit of 0.75 ns; the worst slew measured after placement is in build/flow/9_place_macro_pins.txt."
+reason = "The SRAM views allow 0.04 ns of slew on these pins, which no approved cell meets at ss_100C_1v60 (clkinv_8 into the pin alone gives about 0.05 ns). Each pin is driven by its own clkinv_8, placed at the pin, and is held to the SDC limit of 0.75 ns. After placement the worst slew at these pins was 0.16 ns at ss_100C_1v60 (build/flow/9_place_macro_pins.txt)."
 
 # Asynchronous resets
 [[crossing]]

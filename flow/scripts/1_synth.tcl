@@ -24,7 +24,10 @@ synth -top $top -run :fine
 opt -fast -full
 memory_map
 opt -full
-techmap
+
+# Map carry chains to parallel-prefix adders: a ripple chain of maj3 cells takes about 0.7 ns a bit at
+# the slow corner
+techmap -map +/techmap.v -map +/choices/han-carlson.v
 opt -fast
 
 # Keep register names for equivalence checking

@@ -34,12 +34,13 @@ global_connect
 check_supplies
 estimate_parasitics -placement
 
-# Report
+# Report setup at the slow corner
 set corner ss_100C_1v60
-report_worst_slack -max -corner $corner -digits 3
-report_tns -digits 3
-report_checks -path_delay max -corner $corner -format full_clock_expanded -digits 3 > $::env(OUT_DIR)/9_place_setup.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT_DIR)/9_place_electrical.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+    -group_path_count 5 > $::env(OUT_DIR)/9_place_setup.rpt
+report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $::env(OUT_DIR)/9_place_electrical.rpt
 report_design_area
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]

@@ -8,17 +8,18 @@ CC := cc
 CFLAGS := -std=c11 -O2 -mcx16
 LDLIBS := -lpthread
 
-# Threads for the full runs; the expected failures run on one thread so that
-# the breadth-first search returns the same counterexample every time
+# Threads for the full runs. The expected failures run on one thread, so that
+# the breadth-first search returns the same counterexample every time.
 THREADS := 4
 
 # Seconds a verifier may run before the run counts as failed
 TIME_LIMIT := 300
+LIVENESS_TIME_LIMIT := 1200
 
 MODELS := tag_messages tag_pipeline
 VARIANTS := tag_pipeline_no_w2 tag_pipeline_no_sweep_bypass
 
-.PHONY: all clean $(MODELS) $(VARIANTS)
+.PHONY: all liveness clean $(MODELS) $(VARIANTS) tag_pipeline_liveness
 .NOTPARALLEL:
 .SECONDARY:
 
@@ -37,11 +38,19 @@ $(BUILD)/tag_pipeline_no_sweep_bypass.m: tag_pipeline.m | $(BUILD)
 	sed 's/^  SWEEP_BYPASS: true;/  SWEEP_BYPASS: false;/' $< > $@
 	grep -q '^  SWEEP_BYPASS: false;' $@
 
+# Pipeline model with its termination check, outside the default run
+$(BUILD)/tag_pipeline_liveness.m: tag_pipeline.m | $(BUILD)
+	sed 's/^  CHECK_LIVENESS: false;/  CHECK_LIVENESS: true;/' $< > $@
+	grep -q '^  CHECK_LIVENESS: true;' $@
+
 # Verifier sources
 $(BUILD)/tag_messages.c: tag_messages.m | $(BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --threads $(THREADS) --output $@ $<
 
 $(BUILD)/tag_pipeline.c: tag_pipeline.m | $(BUILD)
+	$(RUMUR) $(RUMUR_FLAGS) --threads $(THREADS) --output $@ $<
+
+$(BUILD)/tag_pipeline_liveness.c: $(BUILD)/tag_pipeline_liveness.m
 	$(RUMUR) $(RUMUR_FLAGS) --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%.c: $(BUILD)/%.m
@@ -93,6 +102,13 @@ tag_pipeline_no_w2: $(BUILD)/tag_pipeline_no_w2.verifier
 
 tag_pipeline_no_sweep_bypass: $(BUILD)/tag_pipeline_no_sweep_bypass.verifier
 	$(call expect_failure,Assertion failed: .*(false|lost) timeout)
+
+liveness: TIME_LIMIT := $(LIVENESS_TIME_LIMIT)
+liveness: tag_pipeline_liveness
+	@echo "model: termination of the pipeline model checked"
+
+tag_pipeline_liveness: $(BUILD)/tag_pipeline_liveness.verifier
+	$(expect_pass)
 
 clean:
 	rm -rf $(BUILD)

@@ -163,7 +163,7 @@ begin
   return forward;
 end;
 
--- Pairing rules, shared by the block and the reference
+-- Pairing rules, used by both the block and the reference
 function verdict_of(kind: kind_t; units: units_t; stamp: stamp_t; view: entry_t): verdict_t;
 var
   verdict: verdict_t;
