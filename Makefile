@@ -1,6 +1,7 @@
 # Trigger engine
 
 include flow/config.mk
+include checks.mk
 
 DESIGN_JSON ?= design.json
 BUILD ?= build

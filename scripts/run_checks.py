@@ -10,8 +10,9 @@ import time
 CHECKS = [
     ("model tests", ["make", "test-model"]),
     ("approved cell list rejects a forbidden cell", ["make", "test-cells"]),
-    ("sign-off lock, design, bench and mutants", ["make", "signoff-ci"]),
-    ("flow through global placement", ["make", "global_place"]),
+    ("sign-off lock, design, bench, goals, coverage and mutants", ["make", "signoff-ci"]),
+    ("flow stops on a bad constraint, macro or supply", ["make", "test-flow-checks"]),
+    ("flow through placement", ["make", "place"]),
     ("approved cells in the placed design", ["make", "check-cells"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("floorplan check rejects a bad input", ["make", "test-floorplan"]),

@@ -1,0 +1,21 @@
+# Checks of the design and of the project's own scripts
+
+SIGNOFF_CONFIG := signoff/trigger_engine.toml
+
+.PHONY: check test-model signoff-ci model
+
+# Every check that CI runs, with one closing line of counts
+check:
+	$(PYTHON) scripts/run_checks.py --keep-going
+
+# Reference model tests
+test-model:
+	$(PYTHON) -m pytest model -q
+
+# Sign-off groups that need only the sources
+signoff-ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,mutants,coverage --out $(BUILD)/signoff/ci
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
