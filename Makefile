@@ -23,16 +23,26 @@ export OUT_DIR := $(FLOW_OUT)
 export TMPDIR := /tmp
 SETTINGS := $(shell sed -n 's/^\([A-Z_0-9]*\) ?=.*/\1/p' flow/config.mk)
 export $(SETTINGS)
-SETTING_VALUES := $(foreach name,$(SETTINGS),--value "$(name)=$($(name))")
+
+# Stages through placement hash only the settings above the clock tree section, so that a change to a
+# later stage's setting does not rerun synthesis and placement
+FRONT_SETTINGS := $(shell sed -n '/^\# Clock tree/q; s/^\([A-Z_0-9]*\) ?=.*/\1/p' flow/config.mk)
+SETTING_VALUES := $(foreach name,$(FRONT_SETTINGS),--value "$(name)=$($(name))")
+BACK_VALUES := $(foreach name,$(SETTINGS),--value "$(name)=$($(name))")
 
 HASH := $(PYTHON) scripts/stage_inputs.py
 RUN := $(PYTHON) scripts/run_stage.py
 KIT_VIEWS := $(KIT_DIR)/approved_ss_100C_1v60.lib $(KIT_DIR)/approved_ff_n40C_1v95.lib $(KIT_DIR)/cells.lef
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+KLAYOUT ?= klayout
+SIGNOFF_JOBS ?= 8
+
+# The library files that a stage script sources
+stage_libs = $(shell sed -n 's|^source .*(FLOW_DIR)/\(lib/[a-z_]*\.tcl\)$$|flow/\1|p' flow/scripts/$(1).tcl)
 
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place flow \
-	check-cells check-floorplan early ci test-cells test-floorplan test-flow-checks tests clean-flow FORCE
+.PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place cts global_route \
+	detail_route finish gds flow signoff check-cells check-floorplan check-cells-final early ci test-cells \
+	test-floorplan test-flow-checks tests clean-flow FORCE
 
 all: flow
 
@@ -57,7 +67,12 @@ grid: $(FLOW_OUT)/6_grid.odb
 scan: $(FLOW_OUT)/7_scan.odb
 global_place: $(FLOW_OUT)/8_global_place.odb
 place: $(FLOW_OUT)/9_place.odb
-flow: place
+cts: $(FLOW_OUT)/10_cts.odb
+global_route: $(FLOW_OUT)/11_global_route.odb
+detail_route: $(FLOW_OUT)/12_detail_route.odb
+finish: $(FLOW_OUT)/13_finish.odb
+gds: $(FLOW_OUT)/$(TOP).gds
+flow: gds
 
 $(FLOW_OUT)/1_synth.inputs: $(KIT_DIR)/kit.done FORCE
 	@$(HASH) $@ flow/scripts/1_synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(KIT_DIR)/approved_ss_100C_1v60.lib \
@@ -67,23 +82,43 @@ $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.inputs
 	$(RUN) 1_synth --out $(FLOW_OUT) -- $(YOSYS) -c flow/scripts/1_synth.tcl
 	$(PYTHON) scripts/synth_report.py $(FLOW_OUT)/synth_hier_stat.txt | tee $(FLOW_OUT)/synth_units.txt
 
-# One OpenROAD stage: $(1) is its name, $(2) the file it starts from
+# One OpenROAD stage: $(1) is its name, $(2) the file it starts from, $(3) the settings it hashes and
+# $(4) a command prefix
 define stage
 $(FLOW_OUT)/$(1).inputs: $(2) FORCE
-	@$$(HASH) $$@ flow/scripts/$(1).tcl $(2) $$(FLOW_LIB) $$(SDC_FILE) $$(KIT_VIEWS) $$(HEADER_PIN_ORDER) $$(SETTING_VALUES)
+	@$$(HASH) $$@ flow/scripts/$(1).tcl $(2) $$(call stage_libs,$(1)) $$(SDC_FILE) $$(KIT_VIEWS) $$(HEADER_PIN_ORDER) $(3)
 
 $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).inputs
-	$$(RUN) $(1) --out $$(FLOW_OUT) -- stdbuf -oL -eL $$(OPENROAD) -no_init -no_splash -exit flow/scripts/$(1).tcl
+	$$(RUN) $(1) --out $$(FLOW_OUT) -- $(4) stdbuf -oL -eL $$(OPENROAD) -no_init -no_splash -exit flow/scripts/$(1).tcl
 endef
 
-$(eval $(call stage,2_floorplan,$(FLOW_OUT)/1_synth.v))
-$(eval $(call stage,3_macros,$(FLOW_OUT)/2_floorplan.odb))
-$(eval $(call stage,4_pins,$(FLOW_OUT)/3_macros.odb))
-$(eval $(call stage,5_tapcells,$(FLOW_OUT)/4_pins.odb))
-$(eval $(call stage,6_grid,$(FLOW_OUT)/5_tapcells.odb))
-$(eval $(call stage,7_scan,$(FLOW_OUT)/6_grid.odb))
-$(eval $(call stage,8_global_place,$(FLOW_OUT)/7_scan.odb))
-$(eval $(call stage,9_place,$(FLOW_OUT)/8_global_place.odb))
+$(eval $(call stage,2_floorplan,$(FLOW_OUT)/1_synth.v,$(SETTING_VALUES)))
+$(eval $(call stage,3_macros,$(FLOW_OUT)/2_floorplan.odb,$(SETTING_VALUES)))
+$(eval $(call stage,4_pins,$(FLOW_OUT)/3_macros.odb,$(SETTING_VALUES)))
+$(eval $(call stage,5_tapcells,$(FLOW_OUT)/4_pins.odb,$(SETTING_VALUES)))
+$(eval $(call stage,6_grid,$(FLOW_OUT)/5_tapcells.odb,$(SETTING_VALUES)))
+$(eval $(call stage,7_scan,$(FLOW_OUT)/6_grid.odb,$(SETTING_VALUES)))
+$(eval $(call stage,8_global_place,$(FLOW_OUT)/7_scan.odb,$(SETTING_VALUES)))
+$(eval $(call stage,9_place,$(FLOW_OUT)/8_global_place.odb,$(SETTING_VALUES)))
+$(eval $(call stage,10_cts,$(FLOW_OUT)/9_place.odb,$(BACK_VALUES)))
+$(eval $(call stage,11_global_route,$(FLOW_OUT)/10_cts.odb,$(BACK_VALUES)))
+
+# The detailed router runs alone on its own cores
+ROUTE_CPUS := 0-$(shell echo $$(($(ROUTE_THREADS) - 1)))
+$(eval $(call stage,12_detail_route,$(FLOW_OUT)/11_global_route.odb,$(BACK_VALUES),taskset -c $(ROUTE_CPUS)))
+$(eval $(call stage,13_finish,$(FLOW_OUT)/12_detail_route.odb,$(BACK_VALUES)))
+
+# Stream the finished layout with the kit's cell and SRAM layouts
+$(FLOW_OUT)/gds.inputs: $(FLOW_OUT)/13_finish.odb FORCE
+	@$(HASH) $@ flow/scripts/stream.py $(FLOW_OUT)/13_finish.def $(KIT_DIR)/tech.lef $(KIT_DIR)/cells.lef
+
+$(FLOW_OUT)/$(TOP).gds: $(FLOW_OUT)/gds.inputs
+	$(RUN) gds --out $(FLOW_OUT) -- $(KLAYOUT) -zz -r flow/scripts/stream.py -rd def=$(FLOW_OUT)/13_finish.def \
+		-rd kit=$(KIT_DIR) -rd top=$(TOP) -rd out=$@
+
+# Full sign-off of the finished block, every mode and corner
+signoff: $(FLOW_OUT)/$(TOP).gds check-cells-final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
 
 # Checks on the placed design
 check-cells: $(FLOW_OUT)/9_place.odb
@@ -96,8 +131,11 @@ check-floorplan: $(FLOW_OUT)/9_place.odb
 early: $(FLOW_OUT)/9_place.odb
 	$(SIGNOFF) run signoff/trigger_engine.toml --early $(FLOW_OUT)/9_place.odb
 
+check-cells-final: $(FLOW_OUT)/13_finish.odb
+	$(PYTHON) scripts/approved_cells.py instances $(FLOW_OUT)/13_finish.def --kit $(KIT_DIR)
+
 # Flow through placement and its checks, as CI runs them
-ci: flow check-cells check-floorplan early
+ci: place check-cells check-floorplan early
 
 # Tests of the project's own scripts
 test-cells: kit

@@ -135,3 +135,10 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "With scan_mode at 1 the tester drives each domain's reset straight through the synchronizer's bypass, and holds it steady while shifting."
+
+# Scan chains are stitched after placement; the RTL's scan ports are tied until then
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; functional mode holds scan_en and scan_mode at 0"
