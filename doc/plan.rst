@@ -206,3 +206,78 @@ one), so every flop takes a synchronous reset. In ``shift``, ``scan_en`` and ``s
 1, the clock gates pass the clock and the reset synchronizers are bypassed. Chain 0 holds the
 ``apb_clk`` flops and chains 1 to 7 the ``core_clk`` flops, stitched by location, so no chain
 mixes clocks and no lockup latch is needed.
+
+Sizes
+-----
+
+**Cell count and NUM_CONDITIONS.** The first synthesis at 12 conditions gave 29,612 cells
+(flow stage ``1_synth``, commit 9594f1b), of which each condition took about 1,600. The
+plan's estimate is 36,000 cells, and the requirements accept 8 to 16 conditions, so the
+parameter is set to 16. Each added condition is function that a user programs, and no logic
+was added to reach the count. At 16 conditions synthesis gives the following (commit
+42c43c7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Area (um2)
+   * - ``trigger_condition``
+     - 16
+     - 24,640
+     - 230,741
+   * - ``config_registers``
+     - 1
+     - 2,108
+     - 20,921
+   * - ``tag_table``
+     - 1
+     - 2,066
+     - 24,197
+   * - ``summary_fifo``
+     - 1
+     - 1,399
+     - 13,866
+   * - ``timeout_scanner``
+     - 1
+     - 1,180
+     - 11,240
+   * - ``trigger_sequencer``
+     - 1
+     - 1,117
+     - 11,945
+   * - ``event_broadcast``
+     - 1
+     - 829
+     - 14,033
+   * - ``trigger_prescaler``
+     - 4
+     - 763
+     - 6,753
+   * - ``header_intake``
+     - 1
+     - 725
+     - 9,488
+   * - wrappers, clock gates, synchronizers, top
+     -
+     - 803
+     - 10,341
+   * - total
+     -
+     - 35,630
+     - 353,525
+
+**Outline.** The seven macros take 1.804 mm2 (five of 683.10 x 416.54 um and two of
+479.78 x 397.50 um). After the scan swap, taps and repair, the standard cells take about
+0.41 mm2. At 45% utilization of the L, counting cells, taps and macros, the L core is
+5.19 mm2. With W = 2H and the top-right quarter notched, the L is three quarters of W x H,
+so H = 1,882.24 um and W = 3,764.48 um (the flow rounds H to the row grid). The floorplan
+check measures 45.1% on the placed design. The outline is fixed at RTL freeze by
+``DIE_HEIGHT`` in ``flow/config.mk``.
+
+**Bottom row.** The bottom edge carries S, F0, F1, the pin field, T2 and T3. On the placed
+design (commit 42c43c7) S starts at x = 38 um, F0 at 781 um, F1 at 1,321 um, T2 at 2,300 um
+and T3 at 3,043 um, which leaves the 499 um from 1,801 to 2,300 um for the trigger and FIFO
+pin field at the middle of the edge.

@@ -55,3 +55,25 @@ REPAIR_TNS ?= 50
 REPAIR_PASSES ?= 200
 FANOUT_THRESHOLD ?= 200
 FANOUT_LEAF ?= 32
+
+# Clock tree
+CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+CTS_CLUSTER_SIZE ?= 24
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUFFER_DISTANCE ?= 200
+HOLD_MARGIN ?= 0.05
+CTS_SETUP_MARGIN ?= 0.05
+
+# Global routing
+ROUTING_ADJUSTMENT ?= 0.45 0.35 0.1 0.1
+ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
+ANTENNA_ITERATIONS ?= 5
+ANTENNA_MARGIN ?= 30
+
+# Detailed routing
+ROUTE_THREADS ?= 8
+ROUTE_END_ITERATION ?= 64
+
+# Finish
+FILL_CELLS ?= sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

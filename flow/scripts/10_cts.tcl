@@ -1,0 +1,52 @@
+# Clock trees and repair at both corners
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/floorplan.tcl
+source $::env(FLOW_DIR)/lib/clock.tcl
+source $::env(FLOW_DIR)/lib/repair.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+read_stage $::env(OUT_DIR)/9_place.odb
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Build both trees from the approved clock buffers. The drive-16 root buffer is open to the tree builder
+# alone, and is closed again before any repair. The tree's non-default rules are left off, since repair
+# and global routing stopped on them.
+set tree_cells [clock_tree_cells]
+unset_dont_use $tree_cells
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -apply_ndr none -repair_clock_nets
+set_dont_use $tree_cells
+report_cts
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_latencies 10_cts_built
+puts "flow: after the tree: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+
+# Legalize the tree buffers before repair
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at the fast one
+repair_both_corners $::env(CTS_SETUP_MARGIN) $::env(HOLD_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+# Judge the tree and the slack
+report_latencies 10_cts
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
+report_clock_slew 10_cts 0.150
+report_stage 10_cts
+
+write_stage 10_cts

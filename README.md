@@ -1,0 +1,61 @@
+# Kitwe-TRG transaction trigger engine
+
+The transaction trigger engine is the hard block of a PCIe storage protocol analyzer that
+tells the capture controller when to stop. It watches the merged header stream of a PCIe
+Gen2 x1 link, pairs every completion with its non-posted request in a 512-entry tag table,
+judges each event against 16 programmable trigger conditions and a four-level sequencer,
+and drives four trigger outputs and a summary FIFO. It accepts one header per cycle at
+80 MHz with a fixed trigger latency of 8 cycles. It is built in sky130 on the foundry's
+yield-approved subset of sky130_fd_sc_hd, with seven kit SRAM macros, in an L-shaped
+outline.
+
+![Placed trigger engine](runs/layout.png)
+
+The design is **not signed off**. The table below gives each target of the specification
+against what has been measured, and the run that measured it. Open items stand in
+`signoff/pending`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Header rate, sustained workload | 100% | 100% | bench `workload`, commit 42c43c7 |
+| Trigger latency | fixed, at most 10 cycles | 8 cycles in every run, spread 0 | bench, all 12 runs, commit 42c43c7 |
+| Cells | about 36,000 (limit 72,000) | 35,525 after synthesis, 16 conditions | flow `1_synth`, commit 42c43c7 |
+| Setup at ss_100C_1v60, func, placed | WNS 0 | +0.016 ns, TNS 0 (ideal clocks) | flow `9_place`, commit 42c43c7 |
+| Utilization of the L core | 45% at RTL freeze | 45.1% | floorplan check, commit 42c43c7 |
+| Coverage | 90% of lines and branches | passes | sign-off `coverage`, commit fde66e0 |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30 at 16 conditions (open) | sign-off `mutants`, commit c867545 |
+
+## Using the repository
+
+You need the installed EDA tools of this machine: Yosys (with read_slang), OpenROAD,
+Verilator 5, Icarus Verilog, KLayout, Magic and Netgen, the sky130A kit in `$PDK_ROOT`
+(sky130_fd_sc_hd and sky130_sram_macros), Python 3 with pytest, and the project's sign-off
+command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
+
+| Command | What it does |
+|---|---|
+| `make check` | the test command: model tests, fault tests of the project's own checks, sign-off of sources (lock, design, bench, goals, coverage, mutants), the flow through placement with its checks, and the early sign-off; ends with a line of counts |
+| `make place` | synthesis, floorplan, macros, pins, taps, grid, scan, placement |
+| `make model` | the protocol models (needs the Debian package `rumur`; outside CI) |
+| `make signoff` | every stage to GDS, then `signoff run signoff/trigger_engine.toml` and the project's own checks |
+
+Each stage saves a database in `build/flow/` and reruns only when the content of its inputs
+changes. Make `build/` a link to a folder outside the checkout to keep results between
+checkouts.
+
+## Where things are
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `trigger_engine` |
+| `tb/` | self-checking top-level testbench, twelve runs |
+| `model/` | reference model in Python, case generator, protocol models in Murphi |
+| `tests/cases/` | generated and hand-written test inputs |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Tcl library and stage scripts for Yosys and OpenROAD |
+| `scripts/` | approved cell list, stage hashing, floorplan and cell checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | plan, interface specification, reset derivation, design review, protocol models |
+| `runs/` | run table and run records |
+
+The block is one flat level, so flat timing across a hierarchy does not apply.
