@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at ss_100C_1v60 in ``func``
+with 5% OCV and the specification's uncertainties. Placement runs use ideal clocks and
+placement parasitics. Area is the design area that OpenROAD reports (cells and macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 12 conditions, default adder mapping
+     - before 9594f1b
+     - 9_place
+     - -3.762
+     - -37.547
+     - not run
+     - not run
+     - not run
+     - not read
+     - synth_adders.rst
+   * - 12 conditions, Han-Carlson adders
+     - before 9594f1b
+     - 9_place
+     - -0.490
+     - -3.161
+     - not run
+     - not run
+     - not run
+     - not read
+     - synth_adders.rst
+   * - 16 conditions
+     - c867545
+     - 9_place
+     - -1.510
+     - -5.501
+     - not run
+     - not run
+     - not run
+     - 2,343,378
+     - place_scanner_coarse_time.rst
+   * - 16 conditions, scanner coarse times registered
+     - 42c43c7
+     - 9_place
+     - +0.016
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 2,344,346
+     - place_scanner_coarse_time.rst
