@@ -113,8 +113,8 @@ $(FLOW_OUT)/gds.inputs: $(FLOW_OUT)/13_finish.odb FORCE
 	@$(HASH) $@ flow/scripts/stream.py $(FLOW_OUT)/13_finish.def $(KIT_DIR)/tech.lef $(KIT_DIR)/cells.lef
 
 $(FLOW_OUT)/$(TOP).gds: $(FLOW_OUT)/gds.inputs
-	$(RUN) gds --out $(FLOW_OUT) -- $(KLAYOUT) -zz -r flow/scripts/stream.py -rd def=$(FLOW_OUT)/13_finish.def \
-		-rd kit=$(KIT_DIR) -rd top=$(TOP) -rd out=$@
+	$(RUN) gds --out $(FLOW_OUT) -- $(KLAYOUT) -zz -r flow/scripts/stream.py -rd def_file=$(FLOW_OUT)/13_finish.def \
+		-rd kit_dir=$(KIT_DIR) -rd top=$(TOP) -rd out_file=$@
 
 # Full sign-off of the finished block, every mode and corner
 signoff: $(FLOW_OUT)/$(TOP).gds check-cells-final
@@ -153,3 +153,25 @@ clean-flow:
 	rm -rf $(FLOW_OUT)
 
 FORCE:
+
+# Scan shift and four-state reset simulations
+# The scan simulation runs on the netlist that SCAN_STAGE writes, placed now and routed later
+SCAN_STAGE ?= $(FLOW_OUT)/9_place.odb
+SCAN_NETLIST ?= $(FLOW_OUT)/9_place.v
+SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
+SIM_OUT := $(BUILD)/vscripts
+
+.PHONY: scan-sim test-scan-sim reset-x-sim test-reset-x-sim
+
+scan-sim: $(SCAN_STAGE)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SIM_OUT)/scan
+
+test-scan-sim: $(SCAN_STAGE)
+	$(PYTHON) tests/cases/test_scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--out $(SIM_OUT)/test_scan
+
+reset-x-sim:
+	$(PYTHON) scripts/reset_x_sim.py --design $(DESIGN_JSON) --out $(SIM_OUT)/reset_x
+
+test-reset-x-sim:
+	$(PYTHON) tests/cases/test_reset_x_sim.py --design $(DESIGN_JSON) --out $(SIM_OUT)/test_reset_x

@@ -44,31 +44,39 @@ def read_chains(path):
 
 
 def read_netlist(path):
-    """Scan flops with their clock nets, and the drivers of nets that clock buffers and gates drive."""
+    """Scan flops and clock gates with the nets on their clock and test enable pins, and the driver of
+    every net that a buffer, an inverter or a clock gate drives."""
     flops = {}
+    gates = {}
     drivers = {}
-    gates = 0
     for cell, name, body in INSTANCE.findall(path.read_text()):
         pins = dict(PIN.findall(body))
-        if cell.startswith("sky130_fd_sc_hd__sdfxtp_"):
-            flops[unescape(name)] = pins.get("CLK", "")
-        elif cell.startswith("sky130_fd_sc_hd__sdlclkp_"):
-            drivers[pins.get("GCLK", "")] = ("gate", "")
-            gates += 1
-        elif re.match(r"sky130_fd_sc_hd__(clk)?buf_\d+$", cell):
-            drivers[pins.get("X", "")] = ("buffer", pins.get("A", ""))
-    return flops, drivers, gates
+        kind = cell[len("sky130_fd_sc_hd__"):]
+        if kind.startswith("sdfxtp_"):
+            flops[unescape(name)] = pins
+        elif kind.startswith("sdlclkp_"):
+            gates[unescape(name)] = pins
+            drivers[pins.get("GCLK", "")] = ("gate", pins.get("CLK", ""), False)
+        elif re.match(r"(buf|clkbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$", kind):
+            drivers[pins.get("X", "")] = ("buffer", pins.get("A", ""), False)
+        elif re.match(r"(inv|clkinv)_\d+$", kind):
+            drivers[pins.get("Y", "")] = ("buffer", pins.get("A", ""), True)
+    return flops, gates, drivers
 
 
-def behind_gate(net, drivers):
+def trace(net, drivers):
+    """Net that reaches this one through buffers, inverters and clock gates, with whether it is
+    inverted and whether a clock gate is on the way."""
+    inverted = False
+    gated = False
     for _ in range(64):
-        kind, source = drivers.get(net, ("", ""))
-        if kind == "gate":
-            return True
-        if kind != "buffer":
-            return False
+        if net not in drivers:
+            break
+        kind, source, inverts = drivers[net]
+        gated = gated or kind == "gate"
+        inverted ^= inverts
         net = source
-    return False
+    return net, inverted, gated
 
 
 def verilog_reference(name):
@@ -99,7 +107,9 @@ def main():
     sim_models.check_kit()
     args.out.mkdir(parents=True, exist_ok=True)
 
-    # Read the chain list and the netlist
+    # Take copies, so that a flow run in the meantime cannot mix two versions
+    netlist = args.out / "netlist.v"
+    shutil.copyfile(args.netlist, netlist)
     chains = read_chains(args.chains)
     if sorted(chains) != list(range(len(CHAIN_CLOCKS))):
         print(f"scan: the chain list holds chains {sorted(chains)}, expected 0 to {len(CHAIN_CLOCKS) - 1}")
@@ -108,12 +118,22 @@ def main():
     lengths = [len(chains[k]) for k in range(len(CHAIN_CLOCKS))]
     print(f"scan: {args.chains}: {sum(lengths)} flops in {len(lengths)} chains, lengths {lengths}", flush=True)
     print(f"scan: reading {args.netlist}", flush=True)
-    flops, drivers, gate_count = read_netlist(args.netlist)
+    flops, gates, drivers = read_netlist(netlist)
     listed = [name for k in range(len(CHAIN_CLOCKS)) for name in chains[k]]
     unlisted = sorted(set(flops) - set(listed))
     absent = sorted(set(listed) - set(flops))
     repeated = len(listed) - len(set(listed))
-    print(f"scan: {len(flops)} scan flops and {gate_count} clock gates in the netlist", flush=True)
+    print(f"scan: {len(flops)} scan flops and {len(gates)} clock gates in the netlist", flush=True)
+
+    # Check that scan_en reaches the test enable of every flop and clock gate
+    for group, cells in (("scan flop", flops), ("clock gate", gates)):
+        wrong = [name for name, pins in cells.items() if trace(pins.get("SCE", ""), drivers)[:2] != ("scan_en", False)]
+        for name in wrong[:5]:
+            failures.append(f"the test enable of {group} {name} does not follow scan_en")
+        if len(wrong) > 5:
+            failures.append(f"{len(wrong)} {group}s in all have a test enable that does not follow scan_en")
+        if not wrong:
+            print(f"scan: scan_en drives the test enable of all {len(cells)} {group}s", flush=True)
     for name in unlisted[:10]:
         failures.append(f"scan flop {name} is in no chain")
     for name in absent[:10]:
@@ -128,8 +148,8 @@ def main():
         print("FAIL scan shift simulation")
         return 1
 
-    # Build the steps: a random pattern on both clocks long enough to pass every bit of the longest
-    # chain twice, then each clock alone, where the other domain's chains must hold still
+    # Build the steps: a random pattern on both clocks that fills the longest chain and then passes as
+    # many bits again through it, then each clock alone, where the other domain's chains must hold still
     longest = max(lengths)
     phases = [("both clocks", 2 * longest + 64, 1, 1), ("apb_clk alone", 48, 1, 0),
               ("core_clk alone", 48, 0, 1), ("both clocks again", 16, 1, 1)]
@@ -179,7 +199,7 @@ def main():
     models = sim_models.sram_models(args.out / "models")
     simulator = args.out / "scan_shift.vvp"
     command = (["iverilog", "-g2012", *sim_models.CELL_DEFINES, "-I", args.out, "-s", "scan_shift_tb",
-                "-o", simulator, BENCH, args.netlist] + sim_models.CELL_MODELS + models)
+                "-o", simulator, BENCH, netlist] + sim_models.CELL_MODELS + models)
     print(f"scan: compiling with Icarus, log {args.out / 'compile.log'}", flush=True)
     code, lines, seconds = sim_models.run(command, args.out / "compile.log", "scan:   ",
                                           lambda line: "error" in line.lower())
@@ -226,11 +246,15 @@ def main():
         values = flop_values[position:position + lengths[k]]
         wrong = [i for i, value in enumerate(values) if value != expected_flops[k][i]]
         position += lengths[k]
-        gated = sum(behind_gate(flops[name], drivers) for name in chains[k])
+        clocks = [trace(flops[name].get("CLK", ""), drivers) for name in chains[k]]
+        gated = sum(gate for _, _, gate in clocks)
+        foreign = [name for name, (root, inverted, _) in zip(chains[k], clocks) if (root, inverted) != (clock, False)]
         bits_out = sum(1 for m in range(lengths[k], len(seen)) if expected_outputs[k][m] != "x")
         print(f"scan: {k:>5} {clock:>8} {lengths[k]:>7} {measured if measured else '-':>8} {gated:>6} "
               f"{bits_out:>8} {len(mismatches):>10} {len(wrong):>11}", flush=True)
 
+        if foreign:
+            failures.append(f"chain {k}: {len(foreign)} flops are not clocked from {clock}, first {foreign[0]}")
         if measured != lengths[k]:
             failures.append(f"chain {k} is listed with {lengths[k]} flops, but scan_out[{k}] repeats scan_in[{k}] "
                             + (f"after {measured} shifts" if measured else "at no delay"))

@@ -57,8 +57,8 @@ def main():
                                  "--out", str(case / "sim")], capture_output=True, text=True)
         (case / "run.log").write_text(result.stdout + result.stderr)
         print("\n".join("    " + line for line in result.stdout.splitlines()
-                        if "ERROR" in line or "first failed" in line or line.startswith(("FAIL", "PASS"))
-                        or "phases passed" in line), flush=True)
+                        if "first failed" in line or "phases passed" in line or line.startswith(("FAIL", "PASS"))),
+              flush=True)
         verdict(result.returncode == 1 and "FAIL four-state reset simulation" in result.stdout,
                 f"{signal} without reset fails the simulation")
         verdict(message in result.stdout, f"reported: {message}")

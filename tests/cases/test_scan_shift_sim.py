@@ -3,6 +3,7 @@
 
 import argparse
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -39,7 +40,13 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/vscripts/test_scan"))
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
-    chains = read_chains(args.chains)
+
+    # Work on copies, so that a flow run in the meantime cannot mix two versions
+    original = args.out / "netlist.v"
+    shutil.copyfile(args.netlist, original)
+    chain_text = args.chains.read_text()
+    (args.out / "scan_chains.txt").write_text(chain_text)
+    chains = read_chains(args.out / "scan_chains.txt")
     passed = 0
     failed = 0
 
@@ -62,8 +69,8 @@ def main():
     # Cut the link into one flop in the middle of a chain
     flop = chains[CUT_CHAIN][CUT_POSITION]
     netlist = args.out / "cut_chain.v"
-    cut_netlist(args.netlist, flop, netlist)
-    result = run("cut_chain", netlist, args.chains)
+    cut_netlist(original, flop, netlist)
+    result = run("cut_chain", netlist, args.out / "scan_chains.txt")
     lines = result.stdout.splitlines()
     verdict(result.returncode == 1 and "FAIL scan shift simulation" in result.stdout,
             f"a cut before flop {CUT_POSITION} of chain {CUT_CHAIN} fails the simulation")
@@ -74,11 +81,11 @@ def main():
 
     # Drop one flop from a chain in the list
     chain_list = args.out / "short_chain.txt"
-    entries = [line for line in args.chains.read_text().splitlines() if line.strip()]
+    entries = [line for line in chain_text.splitlines() if line.strip()]
     dropped = [i for i, line in enumerate(entries) if line.split()[0] == str(SHORT_CHAIN)][SHORT_POSITION]
     chain_list.write_text("\n".join(entries[:dropped] + entries[dropped + 1:]) + "\n")
     length = len(chains[SHORT_CHAIN])
-    result = run("short_chain", args.netlist, chain_list)
+    result = run("short_chain", original, chain_list)
     verdict(result.returncode == 1 and "FAIL scan shift simulation" in result.stdout,
             f"chain {SHORT_CHAIN} listed one flop short fails the simulation")
     verdict(f"scan: chain {SHORT_CHAIN} is listed with {length - 1} flops, but scan_out[{SHORT_CHAIN}] repeats "
