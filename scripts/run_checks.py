@@ -11,11 +11,14 @@ CHECKS = [
     ("model tests", ["make", "test-model"]),
     ("approved cell list rejects a forbidden cell", ["make", "test-cells"]),
     ("sign-off lock, design, bench, goals, coverage and mutants", ["make", "signoff-ci"]),
+    ("four-state reset simulation", ["make", "reset-x-sim"]),
+    ("four-state reset simulation rejects a missing reset", ["make", "test-reset-x-sim"]),
     ("flow stops on a bad constraint, macro or supply", ["make", "test-flow-checks"]),
     ("flow through placement", ["make", "place"]),
     ("approved cells in the placed design", ["make", "check-cells"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("floorplan check rejects a bad input", ["make", "test-floorplan"]),
+    ("scan shift through every chain of the placed netlist", ["make", "scan-sim"]),
     ("early sign-off on the placed database", ["make", "early"]),
 ]
 
