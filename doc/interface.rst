@@ -147,8 +147,11 @@ the phase of the two clocks. After the release, the clear walk runs (below).
 **APB reset alone.** The APB slave returns to idle and ``apb_pready`` stays low while the
 reset is asserted. A transfer in progress is abandoned. If the core side had already taken
 its request, the access is still performed in the core domain, so an abandoned write may
-take effect. A transfer that the master keeps across the reset is performed as a new
-transfer after it. The core domain and its traffic are not disturbed.
+take effect. A transfer whose setup phase was sampled at the last edge before the reset is
+performed with its own address and data, whatever the master drives during the reset. A
+transfer that the master keeps across the reset is performed as a new transfer after it.
+``apb_pslverr`` and ``apb_prdata`` read 0 from the first ``apb_clk`` edge of the reset. The
+core domain and its traffic are not disturbed.
 
 **Clear walk.** After ``core_rst_n`` is released, the engine writes outstanding = 0 into
 every tag entry and valid = 0 into every shadow entry, one entry per cycle, which takes 512
@@ -473,8 +476,8 @@ APB interface
 The slave follows APB3. It inserts wait states until the core domain has performed the
 access. The access phase, counting the cycle with ``apb_pready``, lasts 6 or 7 ``apb_clk``
 cycles when the slave is idle, and 8 or 9 when the transfer follows the previous one back to
-back, depending on the phase of the two clocks. A transfer set up in the first two cycles
-after the APB reset ends takes 8 to 11. A transfer that finds the core domain in reset ends
+back, depending on the phase of the two clocks. A transfer set up in the first cycle after
+the APB reset ends takes 10 or 11 cycles, and one set up in the second cycle 9 or 10. A transfer that finds the core domain in reset ends
 in its first access cycle. The slave takes a transfer on ``apb_psel``, in its setup phase, or
 in its access phase while the previous transfer's handshake is still closing, so it does not
 need ``apb_penable``. Reads have no side effects. ``apb_pslverr`` is high only when
