@@ -22,8 +22,8 @@ against what has been measured, and the run that measured it. Open items stand i
 | Cells | about 36,000 (limit 72,000) | 35,525 after synthesis, 16 conditions | flow `1_synth`, commit 42c43c7 |
 | Setup at ss_100C_1v60, func, placed | WNS 0 | +0.016 ns, TNS 0 (ideal clocks) | flow `9_place`, commit 42c43c7 |
 | Utilization of the L core | 45% at RTL freeze | 45.1% | floorplan check, commit 42c43c7 |
-| Coverage | 90% of lines and branches | passes | sign-off `coverage`, commit fde66e0 |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30 at 16 conditions (open) | sign-off `mutants`, commit c867545 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off `coverage`, commit 06cef59 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (default draw); at least 28 and 19 at seeds 1 to 3 | sign-off `mutants`, commit 06cef59 |
 
 ## Using the repository
 
@@ -59,3 +59,20 @@ checkouts.
 | `runs/` | run table and run records |
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
+
+## What is closed and what is open
+
+Closed, with the runs above: the specification and the design review, the protocol models
+(`make model`, no error in either model, and each bypass shown necessary), the reference model
+and its cases, every unit at full size, the testbench with its twelve runs, the approved cell
+list, the constraints for both modes, and the flow through placement, where timing at the slow
+corner is met with ideal clocks. CI (`make check`) passes all 12 checks in about 11 minutes on
+a clean clone.
+
+Open: the clock tree, routing, GDS and the full sign-off in both modes are in progress
+(the clock tree stage runs; routing and the sign-off decks have not completed), so the
+sign-off verdict, DRC, LVS, IR drop, hold after routing and power are not yet measured. The
+RTL is not frozen yet, because those runs may still call for changes. Two mutants at other
+draws survive for reasons listed in the bench (a redundant valid term, and a 2^20 count that
+no short run reaches), and the scan bypass of the reset synchronizers is exercised only by the
+scan shift simulation.
