@@ -59,14 +59,17 @@ FANOUT_LEAF ?= 32
 # Clock tree
 CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
-CTS_CLUSTER_SIZE ?= 24
-CTS_CLUSTER_DIAMETER ?= 60
-CTS_BUFFER_DISTANCE ?= 200
+CTS_MACRO_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
+CTS_GATE_CLUSTER_SIZE ?= 2
+CTS_GATE_CLUSTER_DIAMETER ?= 80
 HOLD_MARGIN ?= 0.05
 CTS_SETUP_MARGIN ?= 0.05
 
 # Global routing
 ROUTING_ADJUSTMENT ?= 0.45 0.35 0.1 0.1
+SKEW_MARGIN ?= 0.1
+SKEW_DELAY_CELL ?= sky130_fd_sc_hd__clkdlybuf4s50_1
+SKEW_EDGE_CELL ?= sky130_fd_sc_hd__clkbuf_4
 ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS ?= 5
 ANTENNA_MARGIN ?= 30

@@ -1,9 +1,14 @@
 include = "signoff/trigger_engine.limits.toml"
 design = "design.json"
 
+# The stage whose database is judged: the finished one, or an earlier one by -D stage=10_cts
+[vars]
+stage = "13_finish"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/9_place.odb"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/trigger_engine.gds"
 
 # Views that the flow reads: the approved cells and the SRAM layouts with their input gate areas
 [platform]
@@ -123,6 +128,42 @@ driver = "sky130_fd_sc_hd__buf_4"
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "The SRAM views allow 0.04 ns of slew on these pins, which no approved cell meets at ss_100C_1v60 (clkinv_8 into the pin alone gives about 0.05 ns). Each pin is driven by its own clkinv_8, placed at the pin, and is held to the SDC limit of 0.75 ns. After placement the worst slew at these pins was 0.16 ns at ss_100C_1v60 (build/flow/9_place_macro_pins.txt)."
 
+# Header fields and APB signals that the design has no use for. The interface specification lists the
+# header fields that are read: these are DW3[1:0] (address bits 1:0), and DW0[11:10], DW0[17:14] and
+# DW0[23:19] (AT, TD, EP, TH, LN, T8, TC and T9). APB addresses are word aligned, so apb_paddr[1:0] are
+# ignored, and a transfer starts on apb_psel alone, so apb_penable is not needed.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "hdr_data[0]", "hdr_data[1]", "hdr_data[106]",
+    "hdr_data[107]", "hdr_data[110]", "hdr_data[111]", "hdr_data[112]", "hdr_data[113]", "hdr_data[115]",
+    "hdr_data[116]", "hdr_data[117]", "hdr_data[118]", "hdr_data[119]"]
+reason = "Header fields that no unit reads (DW3[1:0], and AT, TD, EP, TH, LN, T8, TC and T9 of DW0), the byte address bits of a word-aligned APB, and apb_penable, which the APB slave does not need since it starts a transfer on apb_psel."
+
+# Scan, added after synthesis: the flops are swapped to sdfxtp and stitched from scan_in to scan_out
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps every flop but the reset synchronizers for sdfxtp and stitches eight chains after global placement; in functional mode scan_en and scan_mode are 0."
+
+# APB handshake: the request level into core_clk, the acknowledge level and the core reset state into
+# apb_clk, each through sync_2ff
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_config_registers.core_acknowledge", "u_apb_bridge.core_in_reset"]
+reason = "Levels of the request and acknowledge handshake, and the core reset state, each into a two-flop synchronizer of the other domain."
+
+# Held transfer data, sampled only once the synchronized level shows it stable
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_address", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata"]
+reason = "Address, direction and write data are held in apb_clk from before the request rises until the acknowledge is seen, and the core acts on them only after its synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_registers.core_rdata"]
+reason = "Read data is held in core_clk while the acknowledge is high, and apb_prdata loads it only on the synchronized acknowledge."
+
 # Asynchronous resets
 [[crossing]]
 scheme = "reset"
@@ -135,10 +176,3 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "With scan_mode at 1 the tester drives each domain's reset straight through the synchronizer's bypass, and holds it steady while shifting."
-
-# Scan chains are stitched after placement; the RTL's scan ports are tied until then
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis; functional mode holds scan_en and scan_mode at 0"

@@ -15,6 +15,7 @@ proc clock_tree_cells {} {
 # and the SRAM clock pins against the registers' mean
 proc report_latencies {name} {
     set corner ss_100C_1v60
+    sta::worst_slack_cmd max
     set fp [open $::env(OUT_DIR)/${name}_latency.txt w]
     foreach clock {core_clk apb_clk} {
         set registers {}
@@ -26,7 +27,7 @@ proc report_latencies {name} {
         foreach pin [dict values $pins] {
             set arrival [pin_latency $pin $clock $corner]
             if {$arrival eq ""} continue
-            if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+            if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
                 lappend macros [list [get_full_name $pin] $arrival]
             } else {
                 lappend registers $arrival
@@ -82,4 +83,76 @@ proc pin_latency {pin clock corner} {
     }
     $paths finish
     return $latest
+}
+
+# Take the SRAM clock pins off their clock net before the tree is built, so that the tree builder
+# gives them no tree of their own. Returns the pins with their nets.
+proc detach_macro_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name {clk0 clk1} {
+            set iterm [$inst findITerm $name]
+            lappend detached [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+    puts "flow: [llength $detached] SRAM clock pins detached"
+    return $detached
+}
+
+# Drive each detached SRAM clock pin from its own buffer at the pin, fed from the input net of the
+# nearest leaf buffer of the register tree, so that the SRAM is clocked with the registers around it
+proc attach_macro_clocks {detached buffer_name} {
+    set block [ord::get_db_block]
+    set buffer [[ord::get_db] findMaster $buffer_name]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_*_regs [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+    foreach item $detached {
+        lassign $item iterm net
+        lassign [$iterm getAvgXY] ok px py
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            if {![string match *_[$net getName]_regs [$leaf getName]]} continue
+            lassign [$leaf getLocation] lx ly
+            set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "flow: no leaf buffer of [$net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set name "[[$iterm getMTerm] getName]_buffer_[[$iterm getInst] getId]"
+        set inst [odb::dbInst_create $block $buffer $name]
+        set out_net [odb::dbNet_create $block "${name}_net"]
+        $out_net setSigType CLOCK
+        [$inst findITerm A] connect [[$best findITerm A] getNet]
+        [$inst findITerm X] connect $out_net
+        $iterm connect $out_net
+        $inst setLocation $px $py
+        $inst setPlacementStatus PLACED
+        puts [format "flow: %s/%s fed beside %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [$best getName] [microns $best_distance]]
+    }
+}
+
+# Put a buffer at a clock port, in front of the tree's root, so that the port drives a short wire and
+# the long one to the root is driven by the buffer
+proc buffer_clock_port {port buffer_name} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell $buffer_name -location [list $x $y] \
+        -buffer_name ${port}_root_buffer -net_name ${port}_root]
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    puts [format "flow: %s buffered at its pin, %.1f %.1f" $port $x $y]
 }

@@ -8,14 +8,6 @@ proc microns {units} {
     return [expr {double($units) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
-proc snap {value step {rounding round}} {
-    switch $rounding {
-        up { return [expr {ceil($value / $step - 1e-9) * $step}] }
-        down { return [expr {floor($value / $step + 1e-9) * $step}] }
-    }
-    return [expr {round($value / $step) * $step}]
-}
-
 # The L: bounding box W = 2H with its top-right quarter notched out. Returns {die core notch}, each as
 # x y pairs in microns, the notch corner being the inner corner of the core.
 proc l_outline {height margin_x margin_y} {
@@ -59,15 +51,27 @@ proc place_macro {inst x y orient} {
         [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-# Lower y so that the macro's top edge lies 0.8 um above a multiple of 6.9 um. Such macros routed
-# into their top pins, and other offsets overflowed.
+# Put a macro's top edge 0.2 um above a line of the global router's 6.9 um grid, rounding down or up.
+# The router blocks the vertical tracks of every grid cell that the macro's obstruction reaches into, and
+# the SRAM obstructions end 0.62 um inside the macro. With the edge a little above a line, the cell row
+# above the macro stays free, and each top pin, whose centre lies below the line, gets its own track out.
+# An edge 0.8 or 1.27 um above a line left 60 to 72 such cells overflowed.
 proc top_edge_fit {top direction} {
     set grid 6.9
-    set offset 0.8
+    set offset 0.2
     if {$direction eq "down"} {
         return [expr {floor(($top - $offset) / $grid) * $grid + $offset}]
     }
     return [expr {ceil(($top - $offset) / $grid) * $grid + $offset}]
+}
+
+# Put a macro's right edge on a line of the same grid, for its east pins, rounding its left edge x down or up
+proc right_edge_fit {x width direction} {
+    set grid 6.9
+    if {$direction eq "down"} {
+        return [expr {floor(($x + $width) / $grid + 1e-9) * $grid - $width}]
+    }
+    return [expr {ceil(($x + $width) / $grid - 1e-9) * $grid - $width}]
 }
 
 # Blockage over a rectangle in microns; soft ones keep out only the global placer
@@ -234,11 +238,21 @@ proc place_edge_pins {names layer x0 y0 x1 y1 inward} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     set width [microns [expr {2 * [$tech_layer getWidth]}]]
     set length 1.0
+    set tracks [[ord::get_db_block] findTrackGrid $tech_layer]
     set index 0
     foreach name $names {
         set fraction [expr {($index + 0.5) / $count}]
         set x [expr {$x0 + ($x1 - $x0) * $fraction}]
         set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+
+        # Centre the pin on a track, which also keeps its shape on the manufacturing grid
+        if {$inward in {left right}} {
+            lassign [$tracks getGridPatternY 0] origin lines step
+            set y [microns [expr {$origin + round(([dbu $y] - $origin) / double($step)) * $step}]]
+        } else {
+            lassign [$tracks getGridPatternX 0] origin lines step
+            set x [microns [expr {$origin + round(([dbu $x] - $origin) / double($step)) * $step}]]
+        }
         switch $inward {
             left  { set x [expr {$x - $length / 2}]; set size [list $length $width] }
             right { set x [expr {$x + $length / 2}]; set size [list $length $width] }

@@ -34,28 +34,32 @@ proc report_stage {name} {
     report_design_area
 }
 
-# Largest slew, over the loaded corners, at every pin on a clock net, and the pins over the limit
+# Largest slew, over the loaded corners, at the clock pins of registers, clock gates and SRAMs, and at the
+# inputs of the tree's own buffers. Sink pins over the limit are listed in NAME_clock_slew.txt.
 proc report_clock_slew {name limit} {
-    set worst 0.0
-    set worst_pin ""
+    set worst {sink 0.0 tree 0.0}
+    set where {sink "" tree ""}
     set over 0
     set fp [open $::env(OUT_DIR)/${name}_clock_slew.txt w]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set pin_name [[$iterm getMTerm] getName]
+            set kind [expr {$pin_name in {CLK clk0 clk1} ? "sink" : "tree"}]
+            set pin [get_pins "[[$iterm getInst] getName]/$pin_name"]
             set slew [get_property $pin slew_max]
-            if {$slew > $worst} {
-                set worst $slew
-                set worst_pin [get_full_name $pin]
+            if {$slew > [dict get $worst $kind]} {
+                dict set worst $kind $slew
+                dict set where $kind [get_full_name $pin]
             }
-            if {$slew > $limit} {
+            if {$kind eq "sink" && $slew > $limit} {
                 incr over
                 puts $fp "[get_full_name $pin] $slew"
             }
         }
     }
     close $fp
-    puts [format "flow: worst clock-net slew %.3f ns at %s, %d pins over %.3f ns" $worst $worst_pin $over $limit]
+    puts [format "flow: worst clock slew %.3f ns at sink %s, %d sinks over %.3f ns; %.3f ns inside the tree at %s" \
+        [dict get $worst sink] [dict get $where sink] $over $limit [dict get $worst tree] [dict get $where tree]]
 }

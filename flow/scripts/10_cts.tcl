@@ -10,28 +10,39 @@ read_stage $::env(OUT_DIR)/9_place.odb
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Build both trees from the approved clock buffers. The drive-16 root buffer is open to the tree builder
-# alone, and is closed again before any repair. The tree's non-default rules are left off, since repair
-# and global routing stopped on them.
+# Build both trees from the approved clock buffers. The drive-16 cells are open to the tree builder
+# alone, and are closed again before any repair. The tree's non-default rules are left off, since repair
+# and global routing stopped on them, and so are dummy loads, which serve no function.
 set tree_cells [clock_tree_cells]
 unset_dont_use $tree_cells
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -apply_ndr none -repair_clock_nets
-set_dont_use $tree_cells
+
+# Hang the SRAM clock pins on the register tree afterwards. Given to the tree builder, they went on a
+# tree of their own with the clock gates, 900 um of unbuffered wire from their leaf buffers.
+set detached [detach_macro_clocks]
+
+# Cluster the clock gates, the only sinks left on that second tree, in pairs at most 80 um across
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_enable \
+    -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
+    -dont_use_dummy_load -apply_ndr none -repair_clock_nets
 report_cts
+attach_macro_clocks $detached $::env(CTS_MACRO_BUFFER)
+
+# Drive each clock from a buffer at its pin. apb_clk enters 800 um from its registers, and the port's
+# own driver gave 0.77 ns of slew at the tree's root.
+buffer_clock_port core_clk $::env(CTS_ROOT_BUFFER)
+buffer_clock_port apb_clk $::env(CTS_ROOT_BUFFER)
+set_dont_use $tree_cells
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-report_latencies 10_cts_built
-puts "flow: after the tree: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
 # Legalize the tree buffers before repair
 detailed_placement
 estimate_parasitics -placement
+report_latencies 10_cts_built
+puts "flow: after the tree: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
 # Repair setup at the slow corner and hold at the fast one
 repair_both_corners $::env(CTS_SETUP_MARGIN) $::env(HOLD_MARGIN)

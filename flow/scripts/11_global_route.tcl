@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/lib/floorplan.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/eco.tcl
 set ::clock_tree_built 1
 read_stage $::env(OUT_DIR)/10_cts.odb
 
@@ -32,6 +33,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
+
+# Give the registers at the end of the tag table's update logic a later clock. With routed parasitics
+# that logic ends up to 1.9 ns late, while the event record that it loads has over 7 ns to spare.
+# Route again from scratch afterwards: repair stopped on the new clock nets after an incremental route
+# (EST-0104, inconsistent parasitics).
+skew_failing_registers ss_100C_1v60 $::env(SKEW_MARGIN) $::env(SKEW_DELAY_CELL) $::env(SKEW_EDGE_CELL)
+detailed_placement
+global_route -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_latencies 11_global_route_skewed
 
 repair_both_corners $::env(CTS_SETUP_MARGIN) $::env(HOLD_MARGIN)
 global_route -start_incremental

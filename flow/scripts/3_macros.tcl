@@ -43,8 +43,8 @@ set fifo_height [microns [[$f0 getMaster] getHeight]]
 # T0 and T1 along the top edge of the left leg, ending one channel short of the notch. Mirrored, so that
 # the read port faces the logic below and the write port the edge channel.
 set top_row_y [expr {[top_edge_fit [expr {$top - $channel}] down] - $tag_height}]
-set t1_x [snap [expr {$inner_x - $channel - $tag_width}] 0.46 down]
-set t0_x [snap [expr {$t1_x - $gap - $tag_width}] 0.46 down]
+set t1_x [right_edge_fit [expr {$inner_x - $channel - $tag_width}] $tag_width down]
+set t0_x [right_edge_fit [expr {$t1_x - $gap - $tag_width}] $tag_width down]
 place_macro $t0 $t0_x $top_row_y MX
 place_macro $t1 $t1_x $top_row_y MX
 
@@ -52,16 +52,16 @@ place_macro $t1 $t1_x $top_row_y MX
 # face the FIFO pins along the bottom edge
 set bottom_y [expr {[top_edge_fit [expr {$bottom + $channel + $tag_height}] up] - $tag_height}]
 set fifo_y [expr {[top_edge_fit [expr {$bottom + $channel + $fifo_height}] up] - $fifo_height}]
-set s_x [snap [expr {$left + $channel}] 0.46 up]
-set f0_x [snap [expr {$s_x + $tag_width + $gap}] 0.46 up]
-set f1_x [snap [expr {$f0_x + $fifo_width + $gap}] 0.46 up]
+set s_x [right_edge_fit [expr {$left + $channel}] $tag_width up]
+set f0_x [right_edge_fit [expr {$s_x + $tag_width + $gap}] $fifo_width up]
+set f1_x [right_edge_fit [expr {$f0_x + $fifo_width + $gap}] $fifo_width up]
 place_macro $shadow $s_x $bottom_y R0
 place_macro $f0 $f0_x $fifo_y MX
 place_macro $f1 $f1_x $fifo_y MX
 
 # T3 in the bottom-right corner and T2 beside it, under the notch, read ports up toward the intake
-set t3_x [snap [expr {$right - $channel - $tag_width}] 0.46 down]
-set t2_x [snap [expr {$t3_x - $gap - $tag_width}] 0.46 down]
+set t3_x [right_edge_fit [expr {$right - $channel - $tag_width}] $tag_width down]
+set t2_x [right_edge_fit [expr {$t3_x - $gap - $tag_width}] $tag_width down]
 place_macro $t2 $t2_x $bottom_y R0
 place_macro $t3 $t3_x $bottom_y R0
 
