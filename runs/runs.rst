@@ -58,3 +58,43 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - not run
      - 2,344,346
      - place_scanner_coarse_time.rst
+   * - first clock tree, SRAM clocks on their own tree
+     - before 5caa70d
+     - 10_cts
+     - -0.243
+     - -0.615
+     - +0.030 (ff)
+     - not run
+     - not run
+     - 547,720 (cells)
+     - cts_sram_clocks.rst
+   * - SRAM clock pins driven from the register tree
+     - before 5caa70d
+     - 10_cts
+     - +0.125
+     - 0.000
+     - +0.036 (ff)
+     - not run
+     - not run
+     - 524,171 (cells)
+     - cts_sram_clocks.rst
+   * - first global route
+     - before 5caa70d
+     - 11_global_route
+     - not read
+     - not read
+     - not read
+     - 72
+     - not run
+     - not read
+     - grt_macro_edges.rst
+   * - pins on tracks, SRAM top edges moved
+     - 5caa70d
+     - 11_global_route
+     - -1.216
+     - -6.927
+     - +0.051 (ff)
+     - 0
+     - not run
+     - 2,402,269
+     - grt_macro_edges.rst, synth_latency_subtract.rst

@@ -21,7 +21,12 @@ against what has been measured, and the run that measured it. Open items stand i
 | Trigger latency | fixed, at most 10 cycles | 8 cycles in every run, spread 0 | bench, all 12 runs, commit 42c43c7 |
 | Cells | about 36,000 (limit 72,000) | 35,525 after synthesis, 16 conditions | flow `1_synth`, commit 42c43c7 |
 | Setup at ss_100C_1v60, func, placed | WNS 0 | +0.016 ns, TNS 0 (ideal clocks) | flow `9_place`, commit 42c43c7 |
+| Setup at ss_100C_1v60, func, after clock tree | WNS 0 | +0.125 ns (before the macro move of 5caa70d) | flow `10_cts`, runs/cts_sram_clocks.rst |
+| Setup at ss_100C_1v60, func, global route | WNS 0 | -1.216 ns, TNS -6.927 ns (open) | flow `11_global_route`, commit 5caa70d |
+| Hold at ff_n40C_1v95, global route | 0 | +0.051 ns | flow `11_global_route`, commit 5caa70d |
+| Global route overflow | 0 | 0 | flow `11_global_route`, commit 5caa70d |
 | Utilization of the L core | 45% at RTL freeze | 45.1% | floorplan check, commit 42c43c7 |
+| Routed DRC, LVS, antennas, static IR drop (3%), approved list in the routed netlist | clean, 3% | not run yet | |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off `coverage`, commit 06cef59 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (default draw); at least 28 and 19 at seeds 1 to 3 | sign-off `mutants`, commit 06cef59 |
 
@@ -69,10 +74,11 @@ list, the constraints for both modes, and the flow through placement, where timi
 corner is met with ideal clocks. CI (`make check`) passes all 12 checks in about 11 minutes on
 a clean clone.
 
-Open: the clock tree, routing, GDS and the full sign-off in both modes are in progress
-(the clock tree stage runs; routing and the sign-off decks have not completed), so the
-sign-off verdict, DRC, LVS, IR drop, hold after routing and power are not yet measured. The
-RTL is not frozen yet, because those runs may still call for changes. Two mutants at other
-draws survive for reasons listed in the bench (a redundant valid term, and a 2^20 count that
-no short run reaches), and the scan bypass of the reset synchronizers is exercised only by the
-scan shift simulation.
+Open: detailed routing, fill, the GDS and the full sign-off in both modes have not run, so
+the sign-off verdict, DRC, LVS, IR drop, routed timing and power are not yet measured. After
+global routing, setup misses by 1.22 ns at the slow corner on the latency subtract of the tag
+table, which synthesis maps as a carry chain (runs/synth_latency_subtract.rst gives the
+trials and the planned RTL change). The RTL is not frozen, because that change is still to
+come. Two mutants at other draws survive for reasons listed in the bench (a redundant valid
+term, and a 2^20 count that no short run reaches), and the scan bypass of the reset
+synchronizers is exercised only by the scan shift simulation.
