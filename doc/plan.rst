@@ -269,6 +269,9 @@ was added to reach the count. At 16 conditions synthesis gives the following (co
      - 35,630
      - 353,525
 
+Synthesis later stopped sharing arithmetic between exclusive operations (run record
+synth_latency_subtract.rst), which gives 36,096 cells.
+
 **Outline.** The seven macros take 1.804 mm2 (five of 683.10 x 416.54 um and two of
 479.78 x 397.50 um). After the scan swap, taps and repair, the standard cells take about
 0.41 mm2. At 45% utilization of the L, counting cells, taps and macros, the L core is

@@ -98,3 +98,23 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - not run
      - 2,402,269
      - grt_macro_edges.rst, synth_latency_subtract.rst
+   * - pins on tracks, SRAM top edges moved
+     - 5caa70d
+     - 9_place
+     - -0.894
+     - -1.472
+     - not run
+     - not run
+     - not run
+     - not read
+     - synth_latency_subtract.rst
+   * - as above, synthesis without arithmetic sharing
+     - the commit of this row
+     - 9_place
+     - +0.037
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - not read
+     - synth_latency_subtract.rst

@@ -20,10 +20,12 @@ hierarchy -check -top $top
 setattr -set keep 1 event_broadcast*/t:\$*dff*
 
 # Generic synthesis
-synth -top $top -run :fine
-opt -fast -full
+# Arithmetic is not shared: sharing merged the tag table's four parallel latency subtracts into
+# one behind the forwarding select, which put the select and the subtract in series
+synth -top $top -run :fine -noshare
+opt -fast -mux_undef -mux_bool -undriven -fine
 memory_map
-opt -full
+opt -mux_undef -mux_bool -undriven -fine
 
 # Map carry chains to parallel-prefix adders: a ripple chain of maj3 cells takes about 0.7 ns a bit at
 # the slow corner

@@ -19,10 +19,10 @@ against what has been measured, and the run that measured it. Open items stand i
 |---|---|---|---|
 | Header rate, sustained workload | 100% | 100% | bench `workload`, commit 42c43c7 |
 | Trigger latency | fixed, at most 10 cycles | 8 cycles in every run, spread 0 | bench, all 12 runs, commit 42c43c7 |
-| Cells | about 36,000 (limit 72,000) | 35,525 after synthesis, 16 conditions | flow `1_synth`, commit 42c43c7 |
-| Setup at ss_100C_1v60, func, placed | WNS 0 | +0.016 ns, TNS 0 (ideal clocks) | flow `9_place`, commit 42c43c7 |
+| Cells | about 36,000 (limit 72,000) | 36,096 after synthesis, 16 conditions | flow `1_synth`, synthesis without arithmetic sharing |
+| Setup at ss_100C_1v60, func, placed | WNS 0 | +0.037 ns, TNS 0 (ideal clocks) | flow `9_place`, synthesis without arithmetic sharing |
 | Setup at ss_100C_1v60, func, after clock tree | WNS 0 | +0.125 ns (before the macro move of 5caa70d) | flow `10_cts`, runs/cts_sram_clocks.rst |
-| Setup at ss_100C_1v60, func, global route | WNS 0 | -1.216 ns, TNS -6.927 ns (open) | flow `11_global_route`, commit 5caa70d |
+| Setup at ss_100C_1v60, func, global route | WNS 0 | -1.216 ns, TNS -6.927 ns (open; before synthesis stopped sharing arithmetic) | flow `11_global_route`, commit 5caa70d |
 | Hold at ff_n40C_1v95, global route | 0 | +0.051 ns | flow `11_global_route`, commit 5caa70d |
 | Global route overflow | 0 | 0 | flow `11_global_route`, commit 5caa70d |
 | Utilization of the L core | 45% at RTL freeze | 45.1% | floorplan check, commit 42c43c7 |
@@ -76,9 +76,10 @@ a clean clone.
 
 Open: detailed routing, fill, the GDS and the full sign-off in both modes have not run, so
 the sign-off verdict, DRC, LVS, IR drop, routed timing and power are not yet measured. After
-global routing, setup misses by 1.22 ns at the slow corner on the latency subtract of the tag
-table, which synthesis maps as a carry chain (runs/synth_latency_subtract.rst gives the
-trials and the planned RTL change). The RTL is not frozen, because that change is still to
+global routing, setup missed by 1.22 ns at the slow corner on the latency subtract of the tag
+table. Synthesis no longer shares that subtract behind the forwarding select, which recovers
+placement, but global routing has not been rerun, and the subtract is still a carry chain
+(runs/synth_latency_subtract.rst gives the runs and the planned RTL change). The RTL is not frozen, because that change is still to
 come. Two mutants at other draws survive for reasons listed in the bench (a redundant valid
 term, and a 2^20 count that no short run reaches), and the scan bypass of the reset
 synchronizers is exercised only by the scan shift simulation.
