@@ -41,7 +41,7 @@ stage_libs = $(shell sed -n 's|^source .*(FLOW_DIR)/\(lib/[a-z_]*\.tcl\)$$|flow/
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place cts global_route \
-	detail_route finish gds flow signoff check-cells check-floorplan check-cells-final early ci test-cells \
+	detail_route finish gds picture flow signoff check-cells check-floorplan check-cells-final early ci test-cells \
 	test-floorplan test-flow-checks tests clean-flow FORCE
 
 all: flow
@@ -115,6 +115,10 @@ $(FLOW_OUT)/gds.inputs: $(FLOW_OUT)/13_finish.odb FORCE
 $(FLOW_OUT)/$(TOP).gds: $(FLOW_OUT)/gds.inputs
 	$(RUN) gds --out $(FLOW_OUT) -- $(KLAYOUT) -zz -r flow/scripts/stream.py -rd def_file=$(FLOW_OUT)/13_finish.def \
 		-rd kit_dir=$(KIT_DIR) -rd top=$(TOP) -rd out_file=$@
+
+# Picture of the routed layout for the README
+picture: $(FLOW_OUT)/$(TOP).gds
+	$(KLAYOUT) -zz -r flow/scripts/picture.py -rd gds_file=$< -rd out_file=runs/layout.png
 
 # Full sign-off of the finished block, every mode and corner
 signoff: $(FLOW_OUT)/$(TOP).gds check-cells-final

@@ -62,14 +62,18 @@ CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 CTS_MACRO_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
 CTS_GATE_CLUSTER_SIZE ?= 2
 CTS_GATE_CLUSTER_DIAMETER ?= 80
-HOLD_MARGIN ?= 0.05
+CTS_SINK_SLEW ?= 0.15
+CTS_SPLIT_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
+HOLD_MARGIN ?= 0.1
 CTS_SETUP_MARGIN ?= 0.05
+SKEW_TARGET ?= 1.5
+SKEW_DELAY_CELL ?= sky130_fd_sc_hd__clkdlybuf4s50_1
+SKEW_EDGE_CELL ?= sky130_fd_sc_hd__clkbuf_4
 
 # Global routing
 ROUTING_ADJUSTMENT ?= 0.45 0.35 0.1 0.1
-SKEW_MARGIN ?= 0.1
-SKEW_DELAY_CELL ?= sky130_fd_sc_hd__clkdlybuf4s50_1
-SKEW_EDGE_CELL ?= sky130_fd_sc_hd__clkbuf_4
+ROUTE_SLEW_MARGIN ?= 40
+ROUTE_CAP_MARGIN ?= 40
 ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS ?= 5
 ANTENNA_MARGIN ?= 30

@@ -118,3 +118,33 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - not run
      - not read
      - synth_latency_subtract.rst
+   * - event record registers clocked later at the tree
+     - after 5caa70d
+     - 11_global_route
+     - -0.484
+     - -0.919
+     - +0.047 (ff)
+     - 0
+     - not run
+     - 2,403,739
+     - grt_event_record_skew.rst
+   * - as above, synthesis without arithmetic sharing
+     - after 3850393
+     - 11_global_route
+     - -0.115
+     - -0.115
+     - +0.048 (ff)
+     - 0
+     - not run
+     - 2,408,761
+     - grt_event_record_skew.rst
+   * - first routing and full sign-off
+     - after 3850393
+     - sign-off (FAIL)
+     - +0.126
+     - 0.000
+     - -0.056 (tt)
+     - 0
+     - 26
+     - 2,352,929
+     - signoff_first.rst

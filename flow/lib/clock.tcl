@@ -156,3 +156,67 @@ proc buffer_clock_port {port buffer_name} {
     [[$inst findITerm X] getNet] setSigType CLOCK
     puts [format "flow: %s buffered at its pin, %.1f %.1f" $port $x $y]
 }
+
+# Split the sinks of every clock net on which a register, gate or SRAM clock pin sees more slew than
+# the limit, over the loaded corners, into two halves across the net's longer side, each behind its own
+# buffer at the half's centre. A single sink gets a buffer of its own. Tree buffers on the net stay
+# where they are.
+proc split_slow_clock_nets {limit buffer_name} {
+    set block [ord::get_db_block]
+    set buffer [[ord::get_db] findMaster $buffer_name]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set sinks {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK clk0 clk1}} continue
+            lappend sinks $iterm
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit} continue
+
+        # Halve the sinks across the longer side of their box
+        set keyed {}
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            lappend keyed [list $x $y $iterm]
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $keyed]
+        set half [expr {[llength $sorted] / 2}]
+        set groups [list [lrange $sorted $half end]]
+        if {$half > 0} {
+            lappend groups [lrange $sorted 0 [expr {$half - 1}]]
+        }
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                incr sum_x [lindex $item 0]
+                incr sum_y [lindex $item 1]
+            }
+            set name "clock_split_[$net getId]_[incr split]"
+            set inst [odb::dbInst_create $block $buffer $name]
+            set out_net [odb::dbNet_create $block "${name}_net"]
+            $out_net setSigType CLOCK
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $out_net
+            }
+            [$inst findITerm X] connect $out_net
+            [$inst findITerm A] connect $net
+            $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $inst setPlacementStatus PLACED
+        }
+        puts [format "flow: %s split, %.3f ns at its worst sink" [$net getName] $worst]
+    }
+    puts "flow: $split clock buffers added for slew"
+}

@@ -1,15 +1,15 @@
 # Clock ECOs
 
-# Delay the clock of registers whose setup fails at the slow corner, where the paths that they launch
-# have the slack to give. The clock pins of such registers on one leaf net move behind a chain of delay
-# cells, ending in a clock buffer for a sharp edge, until the worst of them meets its setup with the
-# margin. A register is left alone when its own paths cannot give the delay plus the margin. The new
-# cells are placed on the registers and need legalizing and routing afterwards.
-proc skew_failing_registers {corner margin delay_cell edge_cell} {
+# Delay the clock of registers whose setup slack at the slow corner is below the target, where the paths
+# that they launch have the slack to give. The clock pins of such registers on one leaf net move behind
+# a chain of delay cells, ending in a clock buffer for a sharp edge, until the worst of them reaches the
+# target. A register is left alone when its own paths would then fall below the target, which also keeps
+# counters and other loops out. The new cells are placed on the registers and need legalizing.
+proc skew_late_registers {corner target delay_cell edge_cell} {
     # Read the failing registers first, since every search frees the paths of the one before
     set failing {}
     foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max 0 -sort_by_slack] {
+                      -slack_max $target -sort_by_slack] {
         lappend failing [list [[$path pin] instance] [$path slack]]
     }
 
@@ -18,9 +18,9 @@ proc skew_failing_registers {corner margin delay_cell edge_cell} {
         lassign $item register slack
         set clock_pin [$register find_pin CLK]
         if {$clock_pin eq "NULL"} continue
-        set need [expr {-$slack * 1e9 + $margin}]
+        set need [expr {$target - $slack * 1e9}]
         set launched [lindex [find_timing_paths -path_delay max -scenes $corner -from $register] 0]
-        set give [expr {$launched eq "" ? 1e3 : [$launched slack] * 1e9 - $margin}]
+        set give [expr {$launched eq "" ? 1e3 : [$launched slack] * 1e9 - $target}]
         if {$give < $need} {
             puts [format "flow: %s needs %.3f ns, its own paths give %.3f ns, left alone" [get_full_name $register] $need $give]
             continue

@@ -9,3 +9,10 @@ proc repair_both_corners {setup_margin hold_margin} {
     repair_timing -verbose -hold -hold_margin $hold_margin -setup_margin $setup_margin
     restore_pin_drivers
 }
+
+# Keep apart the cells that break the kit's rules when they abut: conb_1 beside some cells, and
+# and2_0 to the right of o21ai_0, which gave 26 npc.2 markers at sign-off
+proc pad_cells {} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+}

@@ -6,9 +6,10 @@ source $::env(FLOW_DIR)/lib/floorplan.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/eco.tcl
 read_stage $::env(OUT_DIR)/9_place.odb
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 
 # Build both trees from the approved clock buffers. The drive-16 cells are open to the tree builder
 # alone, and are closed again before any repair. The tree's non-default rules are left off, since repair
@@ -43,6 +44,21 @@ detailed_placement
 estimate_parasitics -placement
 report_latencies 10_cts_built
 puts "flow: after the tree: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+
+# Clock the registers at the end of the tag table's update logic later, where the event record that
+# they load has time to spare. Routed parasitics made that logic up to 1.6 ns slower than the
+# placement estimate here, and repair after routing stopped on new clock nets (EST-0104), so the skew
+# is set now, for a target slack that covers the difference.
+skew_late_registers ss_100C_1v60 $::env(SKEW_TARGET) $::env(SKEW_DELAY_CELL) $::env(SKEW_EDGE_CELL)
+detailed_placement
+estimate_parasitics -placement
+
+# Split the clock nets whose sinks see too much slew. Sign-off allows 150 ps at the typical corner, and
+# the tree builder left up to 0.32 ns at the slow one on a branch net and on long leaf nets.
+split_slow_clock_nets $::env(CTS_SINK_SLEW) $::env(CTS_SPLIT_BUFFER)
+detailed_placement
+estimate_parasitics -placement
+report_latencies 10_cts_skewed
 
 # Repair setup at the slow corner and hold at the fast one
 repair_both_corners $::env(CTS_SETUP_MARGIN) $::env(HOLD_MARGIN)

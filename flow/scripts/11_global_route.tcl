@@ -6,11 +6,10 @@ source $::env(FLOW_DIR)/lib/floorplan.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
-source $::env(FLOW_DIR)/lib/eco.tcl
 set ::clock_tree_built 1
 read_stage $::env(OUT_DIR)/10_cts.odb
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 
 # Derate the capacity of each signal layer, met1 first. These are set here only, since the global
 # placer reads them too and then inflates the cells.
@@ -25,24 +24,19 @@ global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 puts "flow: routed globally: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 
-# Repair slew and capacitance, then setup and hold, on the routed parasitics
+# Repair slew and capacitance, then setup and hold, on the routed parasitics. The repair skips nets
+# that case analysis holds constant, so scan_en and scan_mode are released for it and held at their
+# func values again after: their trees reached 6.4 ns of slew at sign-off. The margins cover the
+# extracted parasitics of sign-off, which raised slew and capacitance past a 10% margin.
 hold_pin_drivers
-repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -verbose -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 restore_pin_drivers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
-
-# Give the registers at the end of the tag table's update logic a later clock. With routed parasitics
-# that logic ends up to 1.9 ns late, while the event record that it loads has over 7 ns to spare.
-# Route again from scratch afterwards: repair stopped on the new clock nets after an incremental route
-# (EST-0104, inconsistent parasitics).
-skew_failing_registers ss_100C_1v60 $::env(SKEW_MARGIN) $::env(SKEW_DELAY_CELL) $::env(SKEW_EDGE_CELL)
-detailed_placement
-global_route -congestion_report_file $congestion
-estimate_parasitics -global_routing
-report_latencies 11_global_route_skewed
 
 repair_both_corners $::env(CTS_SETUP_MARGIN) $::env(HOLD_MARGIN)
 global_route -start_incremental

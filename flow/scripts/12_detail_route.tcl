@@ -1,32 +1,32 @@
 # Detailed routing
 
 source $::env(FLOW_DIR)/lib/setup.tcl
+source $::env(FLOW_DIR)/lib/repair.tcl
 set ::clock_tree_built 1
 read_stage $::env(OUT_DIR)/11_global_route.odb
 set_thread_count $::env(ROUTE_THREADS)
+pad_cells
 
 if {![grt::have_routes]} {
     error "flow: 11_global_route.odb holds no global routes"
 }
 
-# Route, with the checker's markers written every few passes
+# Route on the layers that design_setup gives, with the checker's markers written every few passes
 set markers $::env(OUT_DIR)/12_detail_route_drc.rpt
 detailed_route -output_drc $markers -output_maze $::env(OUT_DIR)/12_detail_route_maze.log \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 
 # Repair what antennas the routed wires left, and route the repairs
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $::env(OUT_DIR)/12_detail_route_antennas.rpt]
+set violations [check_antennas -report_file $::env(OUT_DIR)/12_detail_route_antennas.rpt]
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
     puts "flow: antenna round $round: $violations nets in violation"
-    if {$violations == 0} break
     repair_antennas $::env(ANTENNA_DIODE) -iterations 1
-    detailed_route -output_drc $markers \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    detailed_route -output_drc $markers -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set violations [check_antennas -report_file $::env(OUT_DIR)/12_detail_route_antennas.rpt]
 }
+puts "flow: $violations nets left with antenna violations"
 
-# Every net routed, every marker gone
+# Count the markers that the router left
 set fp [open $markers]
 set marker_count [regexp -all -line {^violation type:} [read $fp]]
 close $fp
