@@ -41,7 +41,7 @@ stage_libs = $(shell sed -n 's|^source .*(FLOW_DIR)/\(lib/[a-z_]*\.tcl\)$$|flow/
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place cts global_route \
-	detail_route finish gds picture flow signoff check-cells check-floorplan check-cells-final early ci test-cells \
+	detail_route finish gds picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
 	test-floorplan test-flow-checks tests clean-flow FORCE
 
 all: flow
@@ -120,9 +120,14 @@ $(FLOW_OUT)/$(TOP).gds: $(FLOW_OUT)/gds.inputs
 picture: $(FLOW_OUT)/$(TOP).gds
 	$(KLAYOUT) -zz -r flow/scripts/picture.py -rd gds_file=$< -rd out_file=runs/layout.png
 
-# Full sign-off of the finished block, every mode and corner
-signoff: $(FLOW_OUT)/$(TOP).gds check-cells-final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+# Full sign-off of the finished block, then the project's own checks on it. Every check runs, and
+# the last line counts the passes and failures.
+signoff: $(FLOW_OUT)/$(TOP).gds
+	$(PYTHON) scripts/run_checks.py --set signoff --keep-going --log-folder $(BUILD)/signoff_checks
+
+# The sign-off command alone, every mode and corner. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff-run: $(FLOW_OUT)/$(TOP).gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
 
 # Checks on the placed design
 check-cells: $(FLOW_OUT)/9_place.odb
@@ -137,6 +142,10 @@ early: $(FLOW_OUT)/9_place.odb
 
 check-cells-final: $(FLOW_OUT)/13_finish.odb
 	$(PYTHON) scripts/approved_cells.py instances $(FLOW_OUT)/13_finish.def --kit $(KIT_DIR)
+
+check-floorplan-final: $(FLOW_OUT)/13_finish.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_OUT)/13_finish.def --settings flow/config.mk \
+		--chains $(FLOW_OUT)/scan_chains.txt --header-order $(HEADER_PIN_ORDER)
 
 # Flow through placement and its checks, as CI runs them
 ci: place check-cells check-floorplan early
@@ -165,10 +174,13 @@ SCAN_NETLIST ?= $(FLOW_OUT)/9_place.v
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 SIM_OUT := $(BUILD)/vscripts
 
-.PHONY: scan-sim test-scan-sim reset-x-sim test-reset-x-sim
+.PHONY: scan-sim scan-sim-final test-scan-sim reset-x-sim test-reset-x-sim
 
 scan-sim: $(SCAN_STAGE)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SIM_OUT)/scan
+
+scan-sim-final: $(FLOW_OUT)/13_finish.odb
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FLOW_OUT)/13_finish.v --chains $(SCAN_CHAINS) --out $(SIM_OUT)/scan_final
 
 test-scan-sim: $(SCAN_STAGE)
 	$(PYTHON) tests/cases/test_scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \

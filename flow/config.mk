@@ -11,7 +11,8 @@ PLACE_SITE ?= unithd
 CORE_UTILIZATION ?= 45
 CORE_MARGIN_X ?= 10.12
 CORE_MARGIN_Y ?= 10.88
-DIE_HEIGHT ?=
+# Outline fixed at RTL freeze, where 45% utilization of the frozen netlist gave this height
+DIE_HEIGHT ?= 1882.24
 
 # Macros
 MACRO_CHANNEL ?= 27.2

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Continuous-integration checks"""
+"""Check sets of continuous integration and of the full sign-off"""
 
 import argparse
 import subprocess
@@ -7,7 +7,7 @@ import sys
 import time
 
 # Checks in the order CI runs them
-CHECKS = [
+CI_CHECKS = [
     ("model tests", ["make", "test-model"]),
     ("approved cell list rejects a forbidden cell", ["make", "test-cells"]),
     ("sign-off lock, design, bench, goals, coverage and mutants", ["make", "signoff-ci"]),
@@ -21,6 +21,17 @@ CHECKS = [
     ("scan shift through every chain of the placed netlist", ["make", "scan-sim"]),
     ("early sign-off on the placed database", ["make", "early"]),
 ]
+
+# The sign-off command on the finished layout, then the checks that it leaves to the project
+SIGNOFF_CHECKS = [
+    ("sign-off, every group in both modes at every corner", ["make", "signoff-run"]),
+    ("approved cells in the routed netlist, fill and taps included", ["make", "check-cells-final"]),
+    ("utilization of the L core and floorplan targets on the routed layout", ["make", "check-floorplan-final"]),
+    ("scan shift through every chain of the routed netlist", ["make", "scan-sim-final"]),
+    ("four-state reset simulation", ["make", "reset-x-sim"]),
+]
+
+CHECK_SETS = {"ci": CI_CHECKS, "signoff": SIGNOFF_CHECKS}
 
 
 def run(name, command, log_folder):
@@ -42,6 +53,7 @@ def run(name, command, log_folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--set", choices=sorted(CHECK_SETS), default="ci")
     parser.add_argument("--log-folder", default="build/checks")
     parser.add_argument("--keep-going", action="store_true",
                         help="run every check even after a failure")
@@ -50,14 +62,15 @@ def main():
     subprocess.run(["mkdir", "-p", arguments.log_folder], check=True)
     passed = 0
     failed = 0
-    for name, command in CHECKS:
+    checks = CHECK_SETS[arguments.set]
+    for name, command in checks:
         if run(name, command, arguments.log_folder):
             passed += 1
         else:
             failed += 1
             if not arguments.keep_going:
                 break
-    not_run = len(CHECKS) - passed - failed
+    not_run = len(checks) - passed - failed
     if not_run:
         print(f"checks not run after the failure: {not_run}")
     print(f"checks: {passed} passed, {failed + not_run} failed")
