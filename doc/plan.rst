@@ -67,12 +67,13 @@ so the latency is fixed.
      - register the tag-table read data (the macros give it after the falling edge)
    * - update
      - E3
-     - forwarding mux, byte-count check and subtract, latency subtract, all checks; load
-       the write-back register W and the event record
+     - forwarding mux, byte-count check and subtract; load the write-back register W, the
+       event record and the forwarded entry fields that the checks read
    * - broadcast
      - E4
-     - W writes port 0; the event record is copied into one register copy per group of
-       four conditions and one for the summary path
+     - latency subtract, lower-address and byte-count checks; W writes port 0; the
+       finished event record is copied into one register copy per group of four
+       conditions and one for the summary path
    * - compare
      - E5
      - masked matches and range comparators of each condition
@@ -97,6 +98,13 @@ write mask and the words of those headers: W (k - 1), W1 (k - 2) and W2 (k - 3).
 hit wins. The hit flags are computed at decode, one stage early, so that the only one-cycle
 loop is W, the forwarding mux, the byte-count subtract and compare, and W again. A header
 with a requester mismatch writes nothing and is never a forwarding source.
+
+The checks that feed only the event record are finished one stage later. At E3 the
+forwarded request timestamp, address bits, length, byte enables and remaining count are
+registered beside the event record, and the latency subtract and the lower-address and
+byte-count checks run between E3 and the broadcast copies at E4. The forwarding select
+fans out to both tag macro pairs, and with the checks in E3 the lower-address check missed
+setup by 0.25 ns after routing (run record signoff_first.rst). The latency stays 8 cycles.
 
 Tag entry
 ~~~~~~~~~

@@ -169,6 +169,10 @@ header k are numbered as in the plan.
      - port 0 of the tag macros and of the shadow latches W, and both are written at the
        falling edge
 
+The RTL finishes the latency and the lower-address and byte-count checks one stage later,
+from forwarded fields registered at E3. They write nothing back, so the model leaves that
+step out.
+
 The read latched at E1 sees the writes of headers up to k-4. The write of k-3 is latched on
 the same edge, and the model returns the old or the new value of each word. The sweep reads
 entry n mod 2 in cycle n through port 1 of the shadow. When W writes that entry on the same
