@@ -5,6 +5,7 @@ THREADS ?= 4
 
 # Synthesis
 SYNTH_DELAY_PS ?= 12500
+SYNTH_ABC_SCRIPT ?= strash;&get,-n;&fraig,-x;&put;scorr;dretime;strash;&get,-n;&dch,-f;&nf,-D,$(SYNTH_DELAY_PS);&put
 
 # Floorplan
 PLACE_SITE ?= unithd

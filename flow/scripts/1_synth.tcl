@@ -51,8 +51,10 @@ foreach line [split [read [open $kit/approved_cells.txt]] "\n"] {
 dfflibmap -liberty $kit/approved_ss_100C_1v60.lib {*}$others
 opt -fast
 
-# Map logic for delay at the slow corner
-abc -liberty $kit/approved_ss_100C_1v60.lib -D $::env(SYNTH_DELAY_PS)
+# Map logic for delay at the slow corner. The script is the stock one without its dc2 step, which
+# rewrote the prefix adders into ripple chains (a 32-bit subtract took 11.2 ns at the slow corner with
+# it, and 4.0 ns without).
+abc -liberty $kit/approved_ss_100C_1v60.lib -script "+$::env(SYNTH_ABC_SCRIPT)"
 opt_clean
 
 # Tie constants and split internal buses
