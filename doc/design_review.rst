@@ -148,3 +148,33 @@ Second review
      - Every A renews the window while the level waits for B. When B, A and expiry meet, B
        completes the level, else A renews the window.
      - bench ``sequencer``; case ``sequencer``
+
+Review of the record checks at E4
+---------------------------------
+
+The latency subtract and the lower-address and byte-count checks moved from the update stage
+to the cycle between the E3 record and the broadcast copies. The review worked back-to-back
+split completions, forwarding from W, W1 and W2, completions just after a reset and during
+the clear walk, the error counters, the summary record, a timeout event in the same cycle, the
+new registers without reset in four-state simulation, and a condition with type mask bit 13
+set. A comparison of the old and the new tag table over 200,000 cycles of mixed traffic gave
+equal event records in every cycle. One fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - The latency subtract now shares its cycle with about 2.3 ns of wire to the broadcast
+       copies. Synthesized, the 32-bit subtract is a ripple chain of 23 gates that arrives at
+       11.7 ns at ss_100C_1v60 before any wire, against about 9.3 ns allowed, and the skew
+       step cannot give the copies a later clock, since their own paths have 1.7 ns to spare.
+     - serious
+     - ABC's dc2 step had rewritten the parallel-prefix adders into ripple chains. Synthesis
+       now maps without it, and the same subtract arrives at 4.0 ns.
+     - run record synth_abc_dc2.rst; sign-off ``slack``

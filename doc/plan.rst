@@ -222,8 +222,8 @@ Sizes
 (flow stage ``1_synth``, commit 9594f1b), of which each condition took about 1,600. The
 plan's estimate is 36,000 cells, and the requirements accept 8 to 16 conditions, so the
 parameter is set to 16. Each added condition is function that a user programs, and no logic
-was added to reach the count. At 16 conditions synthesis gives the following (commit
-42c43c7).
+was added to reach the count. At 16 conditions the frozen RTL gives the following (flow
+stage ``1_synth``, commit a571608).
 
 .. list-table::
    :header-rows: 1
@@ -234,59 +234,82 @@ was added to reach the count. At 16 conditions synthesis gives the following (co
      - Area (um2)
    * - ``trigger_condition``
      - 16
-     - 24,640
-     - 230,741
-   * - ``config_registers``
-     - 1
-     - 2,108
-     - 20,921
+     - 25,472
+     - 241,772
    * - ``tag_table``
      - 1
-     - 2,066
-     - 24,197
+     - 2,235
+     - 26,011
+   * - ``config_registers``
+     - 1
+     - 2,178
+     - 21,396
    * - ``summary_fifo``
      - 1
-     - 1,399
-     - 13,866
+     - 1,393
+     - 13,867
    * - ``timeout_scanner``
      - 1
-     - 1,180
-     - 11,240
+     - 1,246
+     - 11,595
    * - ``trigger_sequencer``
      - 1
-     - 1,117
-     - 11,945
-   * - ``event_broadcast``
-     - 1
-     - 829
-     - 14,033
+     - 1,103
+     - 12,074
    * - ``trigger_prescaler``
      - 4
-     - 763
-     - 6,753
+     - 912
+     - 7,737
+   * - ``event_broadcast``
+     - 1
+     - 824
+     - 13,947
    * - ``header_intake``
      - 1
-     - 725
-     - 9,488
+     - 761
+     - 9,469
    * - wrappers, clock gates, synchronizers, top
      -
      - 803
      - 10,341
    * - total
      -
-     - 35,630
-     - 353,525
+     - 36,927
+     - 368,209
 
-Synthesis later stopped sharing arithmetic between exclusive operations (run record
-synth_latency_subtract.rst), which gives 36,096 cells.
+Two synthesis settings move these figures. Arithmetic is not shared between exclusive
+operations (run record synth_latency_subtract.rst), and logic is mapped without ABC's dc2
+step, which had rewritten the prefix adders into ripple chains (run record
+synth_abc_dc2.rst). The second added 3.3% to the cells and 3.8% to the area.
 
 **Outline.** The seven macros take 1.804 mm2 (five of 683.10 x 416.54 um and two of
 479.78 x 397.50 um). After the scan swap, taps and repair, the standard cells take about
-0.41 mm2. At 45% utilization of the L, counting cells, taps and macros, the L core is
-5.19 mm2. With W = 2H and the top-right quarter notched, the L is three quarters of W x H,
-so H = 1,882.24 um and W = 3,764.48 um (the flow rounds H to the row grid). The floorplan
-check measures 45.1% on the placed design. The outline is fixed at RTL freeze by
+0.43 mm2. At 45% utilization of the L, counting cells, taps and macros, the L core is
+about 5.2 mm2. With W = 2H and the top-right quarter notched, the L is three quarters of
+W x H.
+
+The outline was fixed at RTL freeze at H = 1,882.24 um and W = 3,764.48 um, set by
 ``DIE_HEIGHT`` in ``flow/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Bounding box
+     - 3,764.48 x 1,882.24 um, 7.086 mm2
+   * - Die area of the L
+     - 5.314 mm2
+   * - Core area of the L (margins of 10.12 and 10.88 um)
+     - 5.195 mm2
+   * - Utilization of the L core, placed (commit a571608)
+     - 45.5%
+   * - Height for exactly 45% with the frozen netlist
+     - 1,887.68 um
+
+The floorplan stage sizes the L for 45% from the netlist's cell area. The freeze fixed the
+height that this gave before the last synthesis change, 5.44 um (two rows) short of what the
+final netlist gives, which leaves the placed utilization at 45.5%.
 
 **Bottom row.** The bottom edge carries S, F0, F1, the pin field, T2 and T3. On the placed
 design (commit 42c43c7) S starts at x = 38 um, F0 at 781 um, F1 at 1,321 um, T2 at 2,300 um
