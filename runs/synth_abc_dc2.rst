@@ -58,7 +58,7 @@ The flow now runs the stock script without ``dc2`` (``SYNTH_ABC_SCRIPT`` in
      - -1.171
      - +1.020
    * - Utilization of the L core, placed
-     - 45.1%
+     - not measured
      - 45.5%
 
 The placed figures are on placement parasitics with ideal clocks. The paths through the
