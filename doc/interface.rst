@@ -241,7 +241,9 @@ The requester ID of a header (DW1 for requests and other headers, DW2 for comple
 compared with ``DEVICE_REQUESTER_ID`` and ``HOST_REQUESTER_ID``. The side is 1 (device) if it
 equals the device ID, else 0 (host) if it equals the host ID. If it equals neither, the
 requester mismatch flag is set and the side reads 0. The table index is {side, tag}, 512
-entries.
+entries. A new ID applies to every header sampled after the APB write that sets it has
+completed, and to none sampled before the core domain performed the write. Between the two
+it can apply or not.
 
 Tag table
 ---------

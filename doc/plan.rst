@@ -99,6 +99,14 @@ hit wins. The hit flags are computed at decode, one stage early, so that the onl
 loop is W, the forwarding mux, the byte-count subtract and compare, and W again. A header
 with a requester mismatch writes nothing and is never a forwarding source.
 
+Port 1 reads the entry of every accepted header at E1, so the read enable waits for no
+compare. A read of the entry that W writes on the same edge returns either word, and W2's
+forwarding replaces it. The requester ID compares that form the side bit use copies of the
+configured IDs registered beside them, because the configuration registers sit at the left
+edge. After global routing the read enable and the side bit of the read address had
+missed setup at the tag macros by up to 0.43 ns on those trips (run record
+grt_read_port_paths.rst).
+
 The checks that feed only the event record are finished one stage later. At E3 the
 forwarded request timestamp, address bits, length, byte enables and remaining count are
 registered beside the event record, and the latency subtract and the lower-address and

@@ -109,7 +109,7 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - not read
      - synth_latency_subtract.rst
    * - as above, synthesis without arithmetic sharing
-     - the commit of this row
+     - 3850393
      - 9_place
      - +0.037
      - 0.000
@@ -148,3 +148,23 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 26
      - 2,352,929
      - signoff_first.rst
+   * - second routing, scan-enable repair, clock splits
+     - 139d3e3
+     - sign-off, stopped after placement
+     - -0.255
+     - -0.255
+     - met
+     - 0
+     - not run
+     - not read
+     - signoff_second.rst
+   * - record checks at E4, stock ABC script
+     - 0ed9828
+     - 11_global_route, stopped
+     - -1.171 (9_place)
+     - -3.967 (9_place)
+     - +0.092 (ff, 10_cts)
+     - not read
+     - not run
+     - not read
+     - synth_abc_dc2.rst
