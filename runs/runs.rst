@@ -168,3 +168,13 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - not run
      - not read
      - synth_abc_dc2.rst
+   * - synthesis without ABC's dc2
+     - a571608
+     - 11_global_route
+     - -0.425
+     - -0.425
+     - +0.085 (ff)
+     - 0
+     - not run
+     - 2,483,625
+     - synth_abc_dc2.rst, grt_read_port_paths.rst
