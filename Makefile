@@ -41,7 +41,7 @@ stage_libs = $(shell sed -n 's|^source .*(FLOW_DIR)/\(lib/[a-z_]*\.tcl\)$$|flow/
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place cts global_route \
-	detail_route finish gds picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
+	detail_route eco finish gds picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
 	test-floorplan test-flow-checks tests clean-flow FORCE
 
 all: flow
@@ -70,6 +70,7 @@ place: $(FLOW_OUT)/9_place.odb
 cts: $(FLOW_OUT)/10_cts.odb
 global_route: $(FLOW_OUT)/11_global_route.odb
 detail_route: $(FLOW_OUT)/12_detail_route.odb
+eco: $(FLOW_OUT)/12_eco.odb
 finish: $(FLOW_OUT)/13_finish.odb
 gds: $(FLOW_OUT)/$(TOP).gds
 flow: gds
@@ -103,10 +104,11 @@ $(eval $(call stage,9_place,$(FLOW_OUT)/8_global_place.odb,$(SETTING_VALUES)))
 $(eval $(call stage,10_cts,$(FLOW_OUT)/9_place.odb,$(BACK_VALUES)))
 $(eval $(call stage,11_global_route,$(FLOW_OUT)/10_cts.odb,$(BACK_VALUES)))
 
-# The detailed router runs alone on its own cores
+# The detailed router and the routed ECO run alone on their own cores
 ROUTE_CPUS := 0-$(shell echo $$(($(ROUTE_THREADS) - 1)))
 $(eval $(call stage,12_detail_route,$(FLOW_OUT)/11_global_route.odb,$(BACK_VALUES),taskset -c $(ROUTE_CPUS)))
-$(eval $(call stage,13_finish,$(FLOW_OUT)/12_detail_route.odb,$(BACK_VALUES)))
+$(eval $(call stage,12_eco,$(FLOW_OUT)/12_detail_route.odb,$(BACK_VALUES),taskset -c $(ROUTE_CPUS)))
+$(eval $(call stage,13_finish,$(FLOW_OUT)/12_eco.odb,$(BACK_VALUES)))
 
 # Stream the finished layout with the kit's cell and SRAM layouts
 $(FLOW_OUT)/gds.inputs: $(FLOW_OUT)/13_finish.odb FORCE

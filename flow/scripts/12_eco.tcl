@@ -1,0 +1,64 @@
+# Timing ECO on the routed layout
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $::env(FLOW_DIR)/lib/floorplan.tcl
+source $::env(FLOW_DIR)/lib/repair.tcl
+source $::env(FLOW_DIR)/lib/extract.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+set ::clock_tree_built 1
+read_stage $::env(OUT_DIR)/12_detail_route.odb
+set_thread_count $::env(ROUTE_THREADS)
+pad_cells
+
+# Extract the routed wires, with the kit's maximum rules for the slow corner and minimum for the fast
+extract_corners $::env(OUT_DIR)/12_eco
+report_stage 12_eco_routed
+
+# Repair slew, capacitance, setup and hold where the extracted wires broke them. The margins are
+# smaller than the earlier stages', because these parasitics are the extracted ones.
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.05
+set hold_margin 0.05
+set before [net_signatures]
+global_route -start_incremental
+hold_pin_drivers
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -verbose -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Buffer removal crashed on the routed database (signal 11 in UnbufferMove), so it is skipped
+repair_timing -verbose -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
+    -skip_buffer_removal
+repair_timing -verbose -hold -hold_margin $hold_margin -setup_margin $setup_margin
+restore_pin_drivers
+detailed_placement
+global_route -end_incremental
+
+# Route every signal net again from its guides once anything changed. The router stops on the old
+# wires of untouched nets (DRT-1010, non-orthogonal wire), so none are kept.
+set changed [changed_nets $before]
+puts "flow: [llength $changed] nets changed by the repair"
+if {[llength $changed] > 0} {
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -output_drc $::env(OUT_DIR)/12_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+    # Repair the antennas that the new wires made
+    set violations [check_antennas]
+    for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+        puts "flow: antenna round $round: $violations nets in violation"
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 1
+        detailed_route -output_drc $::env(OUT_DIR)/12_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+        set violations [check_antennas]
+    }
+    puts "flow: $violations nets left with antenna violations"
+
+    extract_corners $::env(OUT_DIR)/12_eco
+}
+
+report_stage 12_eco
+write_stage 12_eco
