@@ -1,4 +1,4 @@
-# Extraction and net tracking for the routed ECO
+# Routed ECO: port register clocks, extraction and net tracking
 
 # Extract the routed wires of each corner into its own SPEF and read it back. The cut resistances are
 # the kit's, since its technology LEF leaves them out.
@@ -48,4 +48,83 @@ proc changed_nets {before} {
         }
     }
     return $changed
+}
+
+# Registers with a path from a data input or to an output, with the clock and scan ports left out
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in {core_clk apb_clk scan_en scan_mode} || [string match scan_in* $name]} continue
+        lappend inputs $port
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set registers [dict create]
+    foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+        set pin [$path_end pin]
+        if {![$pin is_top_level_port]} {
+            dict set registers [get_full_name [$pin instance]] 1
+        }
+    }
+    foreach port $outputs {
+        foreach path_end [find_timing_paths -to $port -path_delay max] {
+            set start [lindex [[$path_end path] pins] end]
+            if {![$start is_top_level_port]} {
+                dict set registers [get_full_name [$start instance]] 1
+            }
+        }
+    }
+    return $registers
+}
+
+# Give port registers their leaf clock back. The skew step of the clock tree stage delays registers
+# behind skew_* chains, and a port register that it delays breaks the port skew limit. Chains left
+# without loads are removed.
+proc unskew_port_registers {} {
+    set block [ord::get_db_block]
+    set ports [port_registers]
+    set moved 0
+    foreach edge [$block getInsts] {
+        if {![regexp {^skew_(\d+)_0$} [$edge getName] -> chain]} continue
+
+        # Find the chain's leaf net ahead of its first cell
+        set first $edge
+        while {1} {
+            set driver [[[$first findITerm A] getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match "skew_${chain}_*" [[$driver getInst] getName]]} break
+            set first [$driver getInst]
+        }
+        set leaf [[$first findITerm A] getNet]
+
+        # Move the port registers' clock pins onto it
+        set edge_net [[$edge findITerm X] getNet]
+        foreach iterm [$edge_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![dict exists $ports [string map {\\ ""} [[$iterm getInst] getName]]]} continue
+            $iterm disconnect
+            $iterm connect $leaf
+            incr moved
+        }
+
+        # Remove the chain once nothing hangs on it
+        if {[llength [$edge_net getITerms]] > 1} continue
+        set cells {}
+        foreach inst [$block getInsts] {
+            if {[string match "skew_${chain}_*" [$inst getName]]} {
+                lappend cells $inst
+            }
+        }
+        foreach inst $cells {
+            set out_net [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out_net
+        }
+        puts "flow: skew chain $chain removed"
+    }
+    puts "flow: $moved port registers given their leaf clock back"
 }

@@ -10,6 +10,10 @@ read_stage $::env(OUT_DIR)/12_detail_route.odb
 set_thread_count $::env(ROUTE_THREADS)
 pad_cells
 
+# Undo the skew of port registers, which the port skew limit forbids
+set before [net_signatures]
+unskew_port_registers
+
 # Extract the routed wires, with the kit's maximum rules for the slow corner and minimum for the fast
 extract_corners $::env(OUT_DIR)/12_eco
 report_stage 12_eco_routed
@@ -20,7 +24,6 @@ set slew_margin 10
 set cap_margin 10
 set setup_margin 0.05
 set hold_margin 0.05
-set before [net_signatures]
 global_route -start_incremental
 hold_pin_drivers
 unset_case_analysis [get_ports {scan_en scan_mode}]
