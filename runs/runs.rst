@@ -178,3 +178,23 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - not run
      - 2,483,625
      - synth_abc_dc2.rst, grt_read_port_paths.rst
+   * - make signoff from a clean checkout
+     - a571608
+     - sign-off (FAIL: slack, clocks)
+     - -0.079
+     - -0.079
+     - -0.010 (ff)
+     - 0
+     - 0
+     - 2,484,543 (design), 623,576 (cells)
+     - signoff_third.rst
+   * - ECO stage on a copy of the above
+     - c6761e0, scratch
+     - 12_eco
+     - +0.110
+     - 0.000
+     - +0.044 (ff)
+     - 0
+     - 0 (router)
+     - not read
+     - signoff_third.rst
