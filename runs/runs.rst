@@ -186,7 +186,7 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - -0.010 (ff)
      - 0
      - 0
-     - 2,484,543 (design), 623,576 (cells)
+     - 2,483,958
      - signoff_third.rst
    * - ECO stage on a copy of the above
      - c6761e0, scratch
@@ -196,5 +196,5 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - +0.044 (ff)
      - 0
      - 0 (router)
-     - not read
+     - 2,484,543
      - signoff_third.rst
