@@ -231,7 +231,7 @@ Sizes
 plan's estimate is 36,000 cells, and the requirements accept 8 to 16 conditions, so the
 parameter is set to 16. Each added condition is function that a user programs, and no logic
 was added to reach the count. At 16 conditions the frozen RTL gives the following (flow
-stage ``1_synth``, commit a571608).
+stage ``1_synth``, commit ff66263).
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +250,8 @@ stage ``1_synth``, commit a571608).
      - 26,011
    * - ``config_registers``
      - 1
-     - 2,178
-     - 21,396
+     - 2,174
+     - 21,349
    * - ``summary_fifo``
      - 1
      - 1,393
@@ -274,16 +274,16 @@ stage ``1_synth``, commit a571608).
      - 13,947
    * - ``header_intake``
      - 1
-     - 761
-     - 9,469
+     - 745
+     - 10,107
    * - wrappers, clock gates, synchronizers, top
      -
      - 803
      - 10,341
    * - total
      -
-     - 36,927
-     - 368,209
+     - 36,907
+     - 368,801
 
 Two synthesis settings move these figures. Arithmetic is not shared between exclusive
 operations (run record synth_latency_subtract.rst), and logic is mapped without ABC's dc2
@@ -310,7 +310,7 @@ The outline was fixed at RTL freeze at H = 1,882.24 um and W = 3,764.48 um, set 
      - 5.314 mm2
    * - Core area of the L (margins of 10.12 and 10.88 um)
      - 5.195 mm2
-   * - Utilization of the L core, placed (commit a571608)
+   * - Utilization of the L core, placed (commit ff66263)
      - 45.5%
    * - Height for exactly 45% with the frozen netlist
      - 1,887.68 um
