@@ -60,8 +60,13 @@ if {[llength $changed] > 0} {
     }
     puts "flow: $violations nets left with antenna violations"
 
+    # Save the database before extracting again, since extraction rewrites the wires and drops the
+    # router's patches, which left 1,593 met3 minimum-area violations at sign-off
+    write_stage 12_eco
     extract_corners $::env(OUT_DIR)/12_eco
+    report_stage 12_eco
+} else {
+    # Keep the routed database as it was written, for the same reason
+    file copy -force $::env(OUT_DIR)/12_detail_route.odb $::env(OUT_DIR)/12_eco.odb
+    puts "flow: nothing changed, $::env(OUT_DIR)/12_detail_route.odb kept as 12_eco.odb"
 }
-
-report_stage 12_eco
-write_stage 12_eco
