@@ -33,6 +33,14 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -verbose -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
     -skip_buffer_removal
 repair_timing -verbose -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Repair setup with the reset synchronizers bypassed too. In shift the resets reach apb_pready
+# through the bypass within their 12.5 ns bound, a path that the functional repair never sees and
+# that missed by 0.17 ns at sign-off.
+set_case_analysis 1 [get_ports scan_mode]
+repair_timing -verbose -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
+    -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_mode]
 restore_pin_drivers
 detailed_placement
 global_route -end_incremental
