@@ -198,3 +198,13 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0 (router)
      - 2,484,543
      - signoff_third.rst
+   * - frozen RTL, routed ECO, make signoff
+     - ff66263 RTL, c6761e0 flow
+     - sign-off, stopped in DRC (FAIL: slack, routing)
+     - -0.168 (shift), +0.034 (func)
+     - -0.168
+     - +0.056 (ff)
+     - 0
+     - 1,593 (met3 min area)
+     - 2,485,876
+     - signoff_fourth.rst
