@@ -208,3 +208,13 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 1,593 (met3 min area)
      - 2,485,876
      - signoff_fourth.rst
+   * - as above, ECO saves before extracting, repairs with scan_mode at 1
+     - ff66263 RTL, 5ad32d3 flow
+     - sign-off (PASS)
+     - +0.033
+     - 0.000
+     - +0.055 (ff)
+     - 0
+     - 0
+     - 2,485,885
+     - signoff_fifth.rst

@@ -11,11 +11,34 @@ outline.
 
 ![Routed trigger engine](runs/layout.png)
 
-@@VERDICT@@
+The design is **signed off**: `make signoff` at commit 5ad32d3 ended with
+`SIGNOFF PASS trigger_engine: 29 passed` (not applicable: frozen, rebuilt, levels, faults,
+record) and all five of the project's own checks passed. Nothing stands in
+`signoff/pending`. The table gives each target of the specification against that run
+(run record runs/signoff_fifth.rst) unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-@@TABLE@@
+| Header rate, sustained workload | 100% (80 M headers/s) | 100% | sign-off `bench`, run `workload` |
+| Trigger latency | fixed, at most 10 cycles | 8 cycles in every run, spread 0 | sign-off `bench`, all 12 runs |
+| Cells | about 36,000 (limit 72,000) | 36,907 after synthesis; 49,427 placed with scan, clock trees, buffers and repair, without taps and fill | flow `1_synth`, `12_eco` |
+| Setup, `func`, ss_100C_1v60, 12.5 ns, 5% OCV, 0.4 ns uncertainty | 0 or more | +0.033 ns | sign-off `slack` |
+| Setup, `shift`, ss_100C_1v60 | 0 or more | +0.048 ns | sign-off `slack` |
+| Setup at tt_025C_1v80 and ff_n40C_1v95, both modes | 0 or more | +1.197 ns and +1.672 ns (`shift`), +3.350 ns and +4.234 ns (`func`) | sign-off `slack` |
+| Hold, both modes, 50 ps uncertainty | 0 or more | +0.055 ns (ff_n40C_1v95), +0.098 ns (tt), +0.244 ns (ss) | sign-off `slack` |
+| Port budgets: header in 5.6 ns, trigger out 6.8 ns, FIFO in 5.0 and out 6.2 ns, APB 10 ns | met | met, skew at the port registers 0.39 ns | sign-off `sdc`, `slack`, `clocks` |
+| Clock slew at the sinks | 150 ps at tt_025C_1v80 | 96 ps | sign-off `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical` |
+| Static IR drop, each SRAM at 8 mW | 3% per rail | 0.059% (1.07 mV), an estimate | sign-off `ir` |
+| Power, workload | | 133.6 mW, of which 84.5 mW in the SRAMs, an estimate | sign-off `power` |
+| DRC, LVS | clean | 0 violations; LVS matches | sign-off `drc`, `lvs` |
+| Routing, antennas, power grid | met1 to met4 for signals, met5 for power, clean | clean | sign-off `routing`, `antenna`, `grid` |
+| Approved list in the routed netlist, fill and taps included | 0 instances outside | 0 of 408,148 instances, drive 12 and 16 on clock nets only | project check |
+| Utilization of the L core | 45% at RTL freeze | 45.5% placed, 47.9% routed | floorplan check |
+| Scan | 8 chains, shifted | 8 chains, 9,619 flops, shift passes | project check |
+| Four-state reset | no control output unknown after reset | passes | project check |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off `mutants` |
 
 Figures that rest on the SRAMs' typical-only timing and power views (setup and hold on
 paths through the macros, power, IR drop) are estimates.
@@ -82,4 +105,34 @@ landing. The outline that 45% utilization gave is in doc/plan.rst, section Sizes
 
 ## What is closed and what is open
 
-@@OPEN@@
+Closed: the specification and the design reviews, the protocol models (`make model`), the
+reference model and its cases, every unit at full size, the testbench with its twelve runs,
+the approved cell list, the constraints for both modes, the flow from synthesis to the GDS
+with the timing ECO, and the full sign-off in `func` and `shift` at three corners. CI
+(`make check`) passes all 12 checks in about 13 minutes on a clean clone.
+
+How the signed-off run was made: `make signoff` was started from a clean checkout of the
+frozen RTL (commit ff66263) with `build/` empty. It ran every stage through detailed routing.
+The ECO stage was then changed three times (commits c6761e0, c2c7c3e and 5ad32d3), and each
+time `make signoff` was started again in the same checkout after a pull. The content hashes
+kept synthesis through detailed routing, so the final invocation at 5ad32d3 ran the ECO,
+fill, the GDS, the sign-off command and the project's checks. No uninterrupted run of the
+final commit has been made yet. The earlier misses and their fixes are in runs/.
+
+Open and weak points:
+
+- The hand-off views other than the GDS (LEF, slow-corner Liberty, SPEF, SDC, pin order
+  file) are not yet written by the Makefile, and there are no integration notes yet.
+- The ECO routes every signal net again from its guides when the repair changes anything,
+  since the router stopped on the kept wires (DRT-1010). That doubles the routing time.
+- Setup slack at the slow corner is thin. In `func` the worst path runs from the
+  `fifo_rd_en` input, after its 5.0 ns budget, to the FIFO's read pointer (+0.033 ns). In
+  `shift` it runs from `apb_rst_n` through the reset bypass to `apb_pready` (+0.048 ns).
+- The outline is fixed at 1,882.24 um of height, two rows short of 45% for the final
+  netlist (doc/plan.rst, Sizes).
+- The sign-off's DRC does not check density.
+- At other mutant draws the bench leaves two survivors: a redundant valid term, and bit 20
+  of a condition's qualified count, which no short run reaches.
+- The scan bypass of the reset synchronizers is exercised only by the scan shift
+  simulation, and the 2^40 wrap of the scanner's time (design review DR-8) by model tests
+  only.
