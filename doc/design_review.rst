@@ -178,3 +178,39 @@ equal event records in every cycle. One fault was found.
      - ABC's dc2 step had rewritten the parallel-prefix adders into ripple chains. Synthesis
        now maps without it, and the same subtract arrives at 4.0 ns.
      - run record synth_abc_dc2.rst; sign-off ``slack``
+
+Review of the read port and the requester ID copies
+---------------------------------------------------
+
+Port 1 of the tag macros now reads for every accepted header, and the side and mismatch
+compares use copies of the configured requester IDs registered in the intake unit. The
+review worked a read meeting W's write of the same entry after a request, after a completion
+that writes word 3 alone, between back-to-back split completions, for a requester-mismatch
+header and a posted write, and against the clear walk. In each case the forwarding selects
+cover exactly the macros that W writes on that edge. With W2's forwarding removed in a copy,
+8 of the 12 bench runs failed. A probe of an APB write of ``DEVICE_REQUESTER_ID`` followed
+by traffic showed the header sampled at the write's edge decoded with the old ID and the
+next one with the new ID, four core cycles before the transfer completed, as the
+specification states. No fault was found. Two observations were taken as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 45
+
+   * - Id
+     - Observation
+     - Severity
+     - Action
+   * - R4-1
+     - The plan said a read that meets a write of the same entry returns either word. The
+       kit's model does, but the macro's read data is undefined in that case.
+     - minor
+     - The plan now says undefined. The RTL comment in the intake unit keeps the old wording,
+       since the RTL is frozen.
+   * - R4-2
+     - The bench logs now carry 64 to 3,114 warnings per run from the SRAM model about a
+       read and a write of one address on one edge. An unintended collision on the shadow
+       or FIFO macros would be hidden among them.
+     - minor
+     - Open. The bench could count the warnings per macro and accept them on the tag
+       macros only.

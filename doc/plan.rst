@@ -100,8 +100,8 @@ loop is W, the forwarding mux, the byte-count subtract and compare, and W again.
 with a requester mismatch writes nothing and is never a forwarding source.
 
 Port 1 reads the entry of every accepted header at E1, so the read enable waits for no
-compare. A read of the entry that W writes on the same edge returns either word, and W2's
-forwarding replaces it. The requester ID compares that form the side bit use copies of the
+compare. A read of the entry that W writes on the same edge returns undefined data (the
+kit's simulation model gives the old or the new word), and W2's forwarding replaces it. The requester ID compares that form the side bit use copies of the
 configured IDs registered beside them, because the configuration registers sit at the left
 edge. After global routing the read enable and the side bit of the read address had
 missed setup at the tag macros by up to 0.43 ns on those trips (run record

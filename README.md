@@ -133,6 +133,8 @@ Open and weak points:
 - The sign-off's DRC does not check density.
 - At other mutant draws the bench leaves two survivors: a redundant valid term, and bit 20
   of a condition's qualified count, which no short run reaches.
+- The bench logs carry the SRAM model's same-address warnings on the tag macros, which
+  would hide an unintended collision on another macro (design review R4-2).
 - The scan bypass of the reset synchronizers is exercised only by the scan shift
   simulation, and the 2^40 wrap of the scanner's time (design review DR-8) by model tests
   only.
