@@ -190,7 +190,7 @@ header and a posted write, and against the clear walk. In each case the forwardi
 cover exactly the macros that W writes on that edge. With W2's forwarding removed in a copy,
 8 of the 12 bench runs failed. A probe of an APB write of ``DEVICE_REQUESTER_ID`` followed
 by traffic showed the header sampled at the write's edge decoded with the old ID and the
-next one with the new ID, four core cycles before the transfer completed, as the
+next one with the new ID, seven core cycles before the transfer completed, as the
 specification states. No fault was found. Two observations were taken as follows.
 
 .. list-table::
