@@ -8,8 +8,8 @@ drives four trigger outputs and a summary FIFO for the capture controller. This 
 specifies what you see at the ports and in the registers. It is written so that a testbench
 or a software emulation of a trace can be built from it alone.
 
-All numbers are given for the planned ``NUM_CONDITIONS`` of 12. The parameter accepts 8 to
-16, and every rule below holds for any value in that range.
+The block is built with ``NUM_CONDITIONS`` = 16. The parameter accepts 8 to 16, and every
+rule below holds for any value in that range.
 
 Ports
 -----
