@@ -41,7 +41,7 @@ stage_libs = $(shell sed -n 's|^source .*(FLOW_DIR)/\(lib/[a-z_]*\.tcl\)$$|flow/
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place cts global_route \
-	detail_route eco finish gds picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
+	detail_route eco finish gds views picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
 	test-floorplan test-flow-checks tests clean-flow FORCE
 
 all: flow
@@ -117,6 +117,14 @@ $(FLOW_OUT)/gds.inputs: $(FLOW_OUT)/13_finish.odb FORCE
 $(FLOW_OUT)/$(TOP).gds: $(FLOW_OUT)/gds.inputs
 	$(RUN) gds --out $(FLOW_OUT) -- $(KLAYOUT) -zz -r flow/scripts/stream.py -rd def_file=$(FLOW_OUT)/13_finish.def \
 		-rd kit_dir=$(KIT_DIR) -rd top=$(TOP) -rd out_file=$@
+
+# Hand-off views: the GDS, an abstract LEF, the slow-corner Liberty model, the netlist, the SPEF
+# and SDC it was timed with, and the header pin order
+VIEWS_DIR := $(BUILD)/views
+export VIEWS_DIR
+views: $(FLOW_OUT)/$(TOP).gds
+	stdbuf -oL -eL $(OPENROAD) -no_init -no_splash -exit flow/scripts/14_views.tcl
+	cp $(FLOW_OUT)/$(TOP).gds $(HEADER_PIN_ORDER) $(VIEWS_DIR)/
 
 # Picture of the routed layout for the README
 picture: $(FLOW_OUT)/$(TOP).gds
