@@ -57,6 +57,7 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 | `make gds` | every stage to the GDS: clock trees, global and detailed routing, the timing ECO on the routed layout, fill |
 | `make signoff` | `make gds`, then `signoff run signoff/trigger_engine.toml` with every group, then the project's own checks on the routed layout; ends with a line of counts |
 | `make signoff-run SIGNOFF_FLAGS=--record` | the sign-off command alone, renewing `runs/signoff.csv` |
+| `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, slow-corner Liberty model, netlist, SPEF and SDC of the slow corner, header pin order |
 | `make picture` | the layout picture above, from the GDS |
 | `make model` | the protocol models (needs the Debian package `rumur`; outside CI) |
 
@@ -121,8 +122,10 @@ final commit has been made yet. The earlier misses and their fixes are in runs/.
 
 Open and weak points:
 
-- The hand-off views other than the GDS (LEF, slow-corner Liberty, SPEF, SDC, pin order
-  file) are not yet written by the Makefile, and there are no integration notes yet.
+- `make views` writes the hand-off views from the signed-off layout, but nothing checks them
+  yet. The LEF abstract gives the bounding box, so the notch is not marked free, and the
+  Liberty model was written with the SDC's driving cells on the inputs. There are no
+  integration notes yet.
 - The ECO routes every signal net again from its guides when the repair changes anything,
   since the router stopped on the kept wires (DRT-1010). That doubles the routing time.
 - Setup slack at the slow corner is thin. In `func` the worst path runs from the
