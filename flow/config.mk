@@ -48,6 +48,10 @@ SCAN_CORE_CHAINS ?= 7
 SCAN_BAND ?= 40
 
 # Placement
+FIFO_READ_CELLS ?= u_summary_fifo.read_pointer* u_summary_fifo.read_pending* u_summary_fifo.spare_valid* \
+	u_summary_fifo.fifo_empty* u_summary_fifo.popped*
+FIFO_READ_COLUMN ?= 24
+FIFO_READ_Y ?= 60
 PLACE_DENSITY ?= 0.55
 CELL_PAD ?= 1
 SLEW_MARGIN ?= 10

@@ -73,7 +73,7 @@ proc port_registers {} {
     }
     foreach port $outputs {
         foreach path_end [find_timing_paths -to $port -path_delay max] {
-            set start [lindex [[$path_end path] pins] end]
+            set start [get_property $path_end startpoint]
             if {![$start is_top_level_port]} {
                 dict set registers [get_full_name [$start instance]] 1
             }

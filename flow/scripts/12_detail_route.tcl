@@ -2,6 +2,8 @@
 
 source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/lib/repair.tcl
+source $::env(FLOW_DIR)/lib/extract.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
 set ::clock_tree_built 1
 read_stage $::env(OUT_DIR)/11_global_route.odb
 set_thread_count $::env(ROUTE_THREADS)
@@ -34,3 +36,8 @@ puts "flow: $marker_count router markers left"
 report_design_area
 
 write_stage 12_detail_route
+
+# Extract the routed wires for the ECO only after the database is written. Extraction rewrites the wires
+# at pins into non-orthogonal pieces, on which a later detailed route stops (DRT-1010).
+extract_corners $::env(OUT_DIR)/12_detail_route
+report_stage 12_detail_route

@@ -10,13 +10,16 @@ read_stage $::env(OUT_DIR)/12_detail_route.odb
 set_thread_count $::env(ROUTE_THREADS)
 pad_cells
 
+# Read the parasitics that the routing stage extracted after it wrote its database. Extracting here
+# would rewrite the kept wires at pins, which the router then rejects (DRT-1010).
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner $::env(OUT_DIR)/12_detail_route_$corner.spef
+}
+report_stage 12_eco_routed
+
 # Undo the skew of port registers, which the port skew limit forbids
 set before [net_signatures]
 unskew_port_registers
-
-# Extract the routed wires, with the kit's maximum rules for the slow corner and minimum for the fast
-extract_corners $::env(OUT_DIR)/12_eco
-report_stage 12_eco_routed
 
 # Repair slew, capacitance, setup and hold where the extracted wires broke them. The margins are
 # smaller than the earlier stages', because these parasitics are the extracted ones.
@@ -45,17 +48,19 @@ restore_pin_drivers
 detailed_placement
 global_route -end_incremental
 
-# Route every signal net again from its guides once anything changed. The router stops on the old
-# wires of untouched nets (DRT-1010, non-orthogonal wire), so none are kept.
+# Route the nets that the repair changed, with every other wire kept
 set changed [changed_nets $before]
 puts "flow: [llength $changed] nets changed by the repair"
 if {[llength $changed] > 0} {
-    foreach net [[ord::get_db_block] getNets] {
+    set destroyed 0
+    foreach net $changed {
         set wire [$net getWire]
-        if {![$net isSpecial] && $wire ne "NULL"} {
+        if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr destroyed
         }
     }
+    puts "flow: wires of $destroyed changed nets removed"
     detailed_route -output_drc $::env(OUT_DIR)/12_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 
     # Repair the antennas that the new wires made

@@ -11,8 +11,43 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 global_connect
 
+# Set the FIFO's read control registers beside their pins, in the pin field above fifo_rd_en, and hold
+# them there through global placement so that the logic between follows. Placed freely, the read
+# pointers sat above F1, halfway between the two macros' read address pins, and fifo_rd_en reached
+# them over about 1 mm of buffered wire. Detailed placement legalizes them afterwards.
+set block [ord::get_db_block]
+set fp [open $::env(OUT_DIR)/pin_field.txt]
+lassign [read $fp] field_left field_right
+close $fp
+set held {}
+foreach inst [$block getInsts] {
+    foreach pattern $::env(FIFO_READ_CELLS) {
+        if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+            lappend held $inst
+            break
+        }
+    }
+}
+if {[llength $held] == 0} {
+    error "flow: no cell matches FIFO_READ_CELLS"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set column_width [dbu $::env(FIFO_READ_COLUMN)]
+set x0 [dbu $field_left]
+set y0 [expr {[[$block getCoreArea] yMin] + [dbu $::env(FIFO_READ_Y)]}]
+set rows [expr {int(ceil([llength $held] / 2.0))}]
+for {set k 0} {$k < [llength $held]} {incr k} {
+    set inst [lindex $held $k]
+    $inst setLocation [expr {$x0 + ($k / $rows) * $column_width}] [expr {$y0 + ($k % $rows) * $row_height}]
+    $inst setPlacementStatus FIRM
+}
+puts "flow: [llength $held] FIFO read registers held at [format %.1f $field_left] um, [format %.1f [microns $y0]] um"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # Synchronizer stages, which must not end a chain
 set synchronizers {}
@@ -25,7 +60,6 @@ foreach line [split [read $fp] "\n"] {
 close $fp
 
 # Sort the scan flops by clock domain: chain 0 is apb_clk, chains 1 to 7 share core_clk
-set block [ord::get_db_block]
 set domains {apb_clk {} core_clk {}}
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdfxtp_* [[$inst getMaster] getName]]} continue
