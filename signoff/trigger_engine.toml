@@ -176,3 +176,75 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "With scan_mode at 1 the tester drives each domain's reset straight through the synchronizer's bypass, and holds it steady while shifting."
+
+# Faults of the design's own hazards, each caught by the bench run whose directed test covers it
+[[fault]]
+name = "tag_table_without_w2_forwarding"
+patch = "tests/cases/faults/tag_table_without_w2_forwarding.patch"
+fails = "bench:run/test=table,seed=3"
+
+[[fault]]
+name = "sweep_without_write_bypass"
+patch = "tests/cases/faults/sweep_without_write_bypass.patch"
+fails = "bench:run/test=timeout,seed=4"
+
+[[fault]]
+name = "no_clear_walk"
+patch = "tests/cases/faults/no_clear_walk.patch"
+fails = "bench:run/test=reset_core,seed=10"
+
+[[fault]]
+name = "mismatch_writes_table"
+patch = "tests/cases/faults/mismatch_writes_table.patch"
+fails = "bench:run/test=table,seed=3"
+
+[[fault]]
+name = "configuration_gates_shut_in_reset"
+patch = "tests/cases/faults/configuration_gates_shut_in_reset.patch"
+fails = "bench:run/test=registers,seed=8"
+
+[[fault]]
+name = "configuration_gates_shut_in_reset_four_state"
+patch = "tests/cases/faults/configuration_gates_shut_in_reset.patch"
+command = "make reset-x-sim"
+says = "after the core reset, reset value 0"
+
+[[fault]]
+name = "failed_completion_stays_open"
+patch = "tests/cases/faults/failed_completion_stays_open.patch"
+fails = "bench:run/test=table,seed=3"
+
+[[fault]]
+name = "apb_hold_registers_reset"
+patch = "tests/cases/faults/apb_hold_registers_reset.patch"
+fails = "bench:run/test=reset_apb,seed=11"
+
+# Faults of the project's own checks on the finished layout. The build copy needs only the
+# finished DEF and netlist, the chain list and the kit, and -o keeps make from rebuilding the flow,
+# whose stage hashes read every database. Each build step writes a new file over the copy.
+[[fault]]
+name = "routed_buffer_16_off_clock_tree"
+build = "sed -i '0,/ sky130_fd_sc_hd__buf_4 + PLACED/s// sky130_fd_sc_hd__buf_16 + PLACED/' build/flow/13_finish.def"
+command = "make -o build/flow/13_finish.odb check-cells-final"
+says = "1 clock-tree-only cells off the clock network"
+needs = ["build/flow/13_finish.def"]
+
+[[fault]]
+name = "routed_shadow_rotated"
+build = "sed -i '/u_timeout_scanner.u_shadow_sram.u_macro sky130_sram/s/ N ;$/ E ;/' build/flow/13_finish.def"
+command = "make -o build/flow/13_finish.odb check-floorplan-final"
+says = "FAIL timeout shadow unrotated (E)"
+needs = ["build/flow/13_finish.def"]
+
+[[fault]]
+name = "routed_scan_chain_cut"
+build = "python3 tests/cases/faults/cut_scan_chain.py"
+command = "make -o build/flow/13_finish.odb scan-sim-final"
+says = "chain 6: scan_out[6] differs from the pattern"
+needs = ["build/flow/13_finish.v"]
+
+[[fault]]
+name = "apb_pslverr_without_reset"
+patch = "tests/cases/faults/apb_pslverr_without_reset.patch"
+command = "make reset-x-sim"
+says = "apb_pslverr is x"
