@@ -4,7 +4,9 @@ Design review
 The plan was read against the requirements by engineers who had no part in it, working
 concrete cases through it. Each row gives the failing case, its severity, the fix taken into
 the specification and the design, and the test or run that shows the fixed behaviour. Bench
-runs are named by their ``+test`` argument.
+runs are named by their ``+test`` argument. A sign-off fault is a deliberate bug or a damaged
+build file that the sign-off plants in a copy of the project, and the bench run or check named
+with it must then fail. The patches and build steps are in ``tests/cases/faults/``.
 
 First review
 ------------
@@ -25,7 +27,9 @@ First review
      - serious
      - Every configuration clock gate is also enabled while the core reset is asserted.
      - bench ``registers`` (every register reads its reset value after a core reset);
-       four-state reset simulation
+       four-state reset simulation (every register read after power-up and after a core
+       reset alone); sign-off faults ``configuration_gates_shut_in_reset`` and
+       ``configuration_gates_shut_in_reset_four_state``
    * - DR-2
      - A core reset in mid-traffic, or power-up, leaves stale or random outstanding bits and
        shadow valid bits: false duplicate-tag flags and timeouts for requests never seen.
@@ -33,14 +37,15 @@ First review
      - A 512-cycle clear walk after the release writes outstanding = 0 and valid = 0; the
        intake and the scanner are idle until it ends, and ``STATUS.ready`` shows it.
      - bench ``reset_core`` (reset with tags outstanding, the same tags reused, no timeout
-       events); gate-level runs from random starts
+       events); gate-level runs from random starts; sign-off fault ``no_clear_walk``
    * - DR-3
      - Host MRd tag 0x05 outstanding; a header from requester 0x0101, which matches neither
        configured ID, with tag 0x05 would map to the host side and overwrite the entry.
      - serious
      - A header with the requester mismatch flag is judged but never reads or writes the
        table or the shadow and is never a forwarding source.
-     - bench ``table``; case ``tag_table``; protocol model of the tag pipeline
+     - bench ``table``; case ``tag_table``; protocol model of the tag pipeline; sign-off
+       fault ``mismatch_writes_table``
    * - DR-4
      - A final completion clears entry 5 through port 0 on the edge at which the sweep reads
        entry 5 through port 1; the macro does not order the two, so a timeout is false or
@@ -50,13 +55,15 @@ First review
        specification states which headers an examination sees (presented 3 or more cycles
        before it).
      - bench ``timeout`` and case ``timeout_collision`` (offsets 0 to 5); protocol model of
-       the tag pipeline with the bypass removed finds the fault
+       the tag pipeline with the bypass removed finds the fault; sign-off fault
+       ``sweep_without_write_bypass``
    * - DR-5
      - The shadow macro turned by 90 degrees has its met4 supply bars parallel to the met5
        straps, so its supply pins connect to nothing.
      - serious
      - S is placed unrotated (R0 or MX) in the bottom-left corner.
-     - floorplan check in CI (macro orientation); sign-off ``grid`` and ``macros``
+     - floorplan check in CI (macro orientation); sign-off ``grid`` and ``macros``; sign-off
+       fault ``routed_shadow_rotated`` (floorplan check on the routed layout)
    * - DR-6
      - The SRAM address and write-mask pins allow 0.04 ns of slew, which no approved buffer
        meets at the slow corner, so all 150 such pins fail the electrical check.
@@ -122,7 +129,8 @@ Second review
      - serious
      - One close rule for the table and the shadow: the remaining count reaches 0, a
        completion without data, or any unsuccessful status.
-     - bench ``table``; case ``tag_table``; protocol models
+     - bench ``table``; case ``tag_table``; protocol models; sign-off fault
+       ``failed_completion_stays_open``
    * - R2-3
      - An APB reset clears the holding registers while the core samples them, so the core
        can write a mix of old and cleared bits; a core reset clears read data that the APB
@@ -132,7 +140,7 @@ Second review
        are loaded only for a new transfer. Each minimum reset length covers the other side's
        last use of them.
      - bench ``reset_apb``, ``reset_core`` and ``reset_both`` in each cycle of the
-       handshake
+       handshake; sign-off fault ``apb_hold_registers_reset`` (bench ``reset_apb``)
    * - R2-4
      - The duplicate-tag, requester-mismatch, lower-address and byte-count results have no
        condition part, summary flag or register, so the checks have no effect.
@@ -188,8 +196,9 @@ review worked a read meeting W's write of the same entry after a request, after 
 that writes word 3 alone, between back-to-back split completions, for a requester-mismatch
 header and a posted write, and against the clear walk. In each case the forwarding selects
 cover exactly the macros that W writes on that edge. With W2's forwarding removed in a copy,
-8 of the 12 bench runs failed. A probe of an APB write of ``DEVICE_REQUESTER_ID`` followed
-by traffic showed the header sampled at the write's edge decoded with the old ID and the
+8 of the 12 bench runs failed, and sign-off fault ``tag_table_without_w2_forwarding`` keeps
+that copy as a test of bench ``table``. A probe of an APB write of ``DEVICE_REQUESTER_ID``
+followed by traffic showed the header sampled at the write's edge decoded with the old ID and the
 next one with the new ID, seven core cycles before the transfer completed, as the
 specification states. No fault was found. Two observations were taken as follows.
 
