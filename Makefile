@@ -41,7 +41,7 @@ stage_libs = $(shell sed -n 's|^source .*(FLOW_DIR)/\(lib/[a-z_]*\.tcl\)$$|flow/
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place cts global_route \
-	detail_route eco finish gds views picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
+	detail_route eco finish gds views clock-report picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
 	test-floorplan test-flow-checks tests clean-flow FORCE
 
 all: flow
@@ -125,6 +125,19 @@ export VIEWS_DIR
 views: $(FLOW_OUT)/$(TOP).gds
 	stdbuf -oL -eL $(OPENROAD) -no_init -no_splash -exit flow/scripts/14_views.tcl
 	cp $(FLOW_OUT)/$(TOP).gds $(HEADER_PIN_ORDER) $(VIEWS_DIR)/
+
+# Clock latency and port timing of the finished layout, one corner a session. CLOCK_REPORT_ODB can
+# name another finished database.
+REPORT_DIR := $(BUILD)/reports
+CLOCK_REPORT_ODB ?= $(FLOW_OUT)/13_finish.odb
+CLOCK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+export REPORT_DIR CLOCK_REPORT_ODB
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(corner).txt)
+clock-report: $(CLOCK_REPORTS)
+
+$(CLOCK_REPORTS): $(REPORT_DIR)/clock_%.txt: $(CLOCK_REPORT_ODB) scripts/clock_report.tcl $(SDC_FILE) $(KIT_DIR)/kit.done
+	mkdir -p $(REPORT_DIR)
+	CORNER=$* stdbuf -oL -eL $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
 
 # Picture of the routed layout for the README
 picture: $(FLOW_OUT)/$(TOP).gds
