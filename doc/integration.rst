@@ -1,0 +1,569 @@
+Trigger engine integration
+==========================
+
+The trigger engine is one flat hard block, ``trigger_engine``, in sky130 on the approved
+subset of sky130_fd_sc_hd, with seven kit SRAM macros. It has an L-shaped outline whose notch
+holds the front end's decode logic, two asynchronous clocks (``core_clk`` at 80 MHz and
+``apb_clk`` at 40 MHz), two asynchronous resets, eight scan chains and one supply pair
+(``VPWR``, ``VGND``) on met5 straps that your chip's straps continue. This guide gives what
+you need to place, power, clock, time, reset and test the block. What the block does at its
+ports is in the interface specification (Trigger engine interface), and how it is built is in
+the plan (Trigger engine plan).
+
+Unless a table names another run, every figure here was read from the layout of the fifth
+sign-off (commit 5ad32d3, run record signoff_fifth.rst), which ended with SIGNOFF PASS. The
+clock and interface figures come from ``make clock-report`` run on that layout. A later
+sign-off renews the figures in the tables and the report output, and nothing else.
+
+Outline and placement
+---------------------
+
+The die is a polygon of six corners. The bounding box is 3,764.48 by 1,882.24 um, and its
+top-right quarter is notched out. Coordinates are in um from the block's origin, the
+bottom-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Corners or size
+   * - Die outline
+     - (0, 0), (3764.48, 0), (3764.48, 941.12), (1882.24, 941.12), (1882.24, 1882.24),
+       (0, 1882.24)
+   * - Notch
+     - (1882.24, 941.12) to (3764.48, 1882.24), 1,882.24 by 941.12 um
+   * - Inner corner
+     - (1882.24, 941.12)
+   * - Core (rows)
+     - (10.12, 10.88), (3754.06, 10.88), (3754.06, 930.24), (1871.74, 930.24),
+       (1871.74, 1871.36), (10.12, 1871.36)
+   * - Area of the L
+     - 5.314 mm2 (bounding box 7.086 mm2)
+
+The SRAM macros lie along the long edges. You need their places for metal density and fill
+(section Not covered by the block's sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Master
+     - Lower left
+     - Orientation
+   * - T0
+     - ``u_tag_table.g_entry_word[0].u_tag_sram.u_macro``
+     - 32x512
+     - (414.00, 1425.96)
+     - MX
+   * - T1
+     - ``u_tag_table.g_entry_word[1].u_tag_sram.u_macro``
+     - 32x512
+     - (1159.20, 1425.96)
+     - MX
+   * - S
+     - ``u_timeout_scanner.u_shadow_sram.u_macro``
+     - 32x512
+     - (41.40, 39.06)
+     - R0
+   * - F0
+     - ``u_summary_fifo.u_high_half.u_macro``
+     - 32x256
+     - (789.82, 44.30)
+     - MX
+   * - F1
+     - ``u_summary_fifo.u_low_half.u_macro``
+     - 32x256
+     - (1334.92, 44.30)
+     - MX
+   * - T2
+     - ``u_tag_table.g_entry_word[2].u_tag_sram.u_macro``
+     - 32x512
+     - (2297.70, 39.06)
+     - R0
+   * - T3
+     - ``u_tag_table.u_word3_sram.u_macro``
+     - 32x512
+     - (3042.90, 39.06)
+     - R0
+
+The 32x512 macro is ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 by 416.54 um) and the
+32x256 macro is ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 by 397.50 um).
+
+Place the block unrotated (R0), with the notch toward the front end, the bottom edge toward
+the capture controller and the left edge toward the APB master and the tester. Only R0 was
+signed off. The header pin order is written for it, and a turned block would run its met5
+straps upright, across your own. Put the origin on a multiple of 0.46 um in x and 2.72 um in
+y. The block's routing tracks then fall on yours, if your tracks start at the chip origin
+with the kit's usual offsets (met2 0.23 + 0.46k, met3 0.34 + 0.68k, met5 1.70 + 3.40k). The
+y position also fixes where your met5 straps must lie (section Supplies).
+
+Your logic in the notch can come as close as the die outline. The block has no wires outside
+its L, and every signal pin reaches 1 um into the die from its edge. Route none of your
+signals over the block. It uses met1 to met4 for its own signals and met5 for the straps that
+your grid continues.
+
+Pins
+----
+
+Every signal pin is a 1 um long rectangle on the die edge, 0.28 um wide on met2 or 0.6 um
+wide on met3, centred on a routing track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Span
+     - Pitch
+   * - Header intake, part
+     - ``hdr_valid``, ``hdr_data[127:64]``, ``core_rst_n``, ``core_clk``
+     - notch, vertical edge (x = 1882.24)
+     - met3
+     - y = 964.58 to 1395.70
+     - about 6.5 um
+   * - Header intake, rest
+     - ``hdr_data[63:0]``, ``hdr_timestamp[31:0]``
+     - notch, horizontal edge (y = 941.12)
+     - met2
+     - x = 1911.99 to 3734.97
+     - about 19.2 um
+   * - Triggers and FIFO read
+     - ``trig_out[3:0]``, ``fifo_rd_en``, ``fifo_empty``, ``fifo_rd_data[63:0]``
+     - bottom (y = 0)
+     - met2
+     - x = 1847.59 to 2264.81
+     - about 6.0 um
+   * - APB, APB clock and reset, scan
+     - ``apb_clk``, ``apb_rst_n``, APB3 ports, ``scan_en``, ``scan_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - left (x = 0)
+     - met3
+     - y = 489.94 to 1855.38
+     - 13.6 um
+
+The left edge holds, from the bottom up: ``apb_clk``, ``apb_rst_n``, ``apb_psel``,
+``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``scan_en``, ``scan_mode``,
+``scan_in[7:0]`` and ``scan_out[7:0]``. The bottom field holds, from left to right:
+``trig_out[3:0]``, ``fifo_rd_en``, ``fifo_empty`` and ``fifo_rd_data[63:0]``. Buses are
+placed most significant bit first in each of these lists.
+
+Header pin order
+~~~~~~~~~~~~~~~~
+
+The header pins follow the header format of the interface specification (Header intake,
+Header fields), in which the TLP header arrives as four doublewords, DW0 in
+``hdr_data[127:96]`` down to DW3 in ``hdr_data[31:0]``. Walking the notch from its top end
+down to the inner corner and then along the horizontal edge to the right end of the block,
+you meet the pins in this order, with the most significant bit of each field first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Edge
+     - Pins
+     - Header content
+   * - 1
+     - vertical, top end (y = 1395.70)
+     - ``hdr_valid``
+     - header valid
+   * - 2 to 33
+     - vertical
+     - ``hdr_data[127:96]``
+     - DW0 (Fmt, Type, Attr, Length)
+   * - 34 to 65
+     - vertical
+     - ``hdr_data[95:64]``
+     - DW1
+   * - 66, 67
+     - vertical, at the inner corner (y = 970.70, 964.58)
+     - ``core_rst_n``, ``core_clk``
+     - core reset and clock
+   * - 68 to 99
+     - horizontal, from the inner corner (x = 1911.99)
+     - ``hdr_data[63:32]``
+     - DW2
+   * - 100 to 131
+     - horizontal
+     - ``hdr_data[31:0]``
+     - DW3
+   * - 132 to 163
+     - horizontal, to the right end (x = 3734.97)
+     - ``hdr_timestamp[31:0]``
+     - timestamp
+
+The order is kept in ``flow/header_pins.txt``, from which the pin placement reads it, and
+``make views`` copies it beside the other views. The floorplan check of ``make signoff``
+compares the placed pins with it.
+
+Supplies
+--------
+
+``VPWR`` and ``VGND`` are the only supplies. The SRAM supplies ``vccd1`` and ``vssd1`` are
+joined to them inside the block. The block pins of both nets are its met5 straps, which run
+horizontally across the L. Your met5 straps must continue them on the same lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap set
+     - Centre lines (k = 0 to 67)
+     - Width
+     - Extent in x
+   * - ``VGND``
+     - y = 24.48 + 27.2k um
+     - 1.6 um
+     - 10.12 to 3754.06 for k = 0 to 33, 10.12 to 1880.64 for k = 34 to 67
+   * - ``VPWR``
+     - y = 38.08 + 27.2k um
+     - 1.6 um
+     - the same
+   * - ``VPWR``, extra
+     - y = 18.70 um
+     - 1.6 um
+     - six pieces between x = 117.88 and 3376.28
+
+So each net has a strap every 27.2 um, and the two nets alternate 13.6 um apart. The grid
+settings are ``MET5_STRAP_WIDTH`` = 1.6, ``MET5_STRAP_PITCH`` = 27.2 and
+``MET5_STRAP_OFFSET`` = 13.6 in ``flow/config.mk``, used by ``flow/lib/grid.tcl``. The
+lines above are the ones in the database. The straps stop 10.12 um inside the left edge,
+10.42 um inside the right edge and 1.6 um inside the notch's vertical edge, so your straps
+must reach into the outline to meet them. The short ``VPWR`` pieces at y = 18.70 um lie
+below the bottom macro row, and joining them is optional. Inside the block, met4 straps of
+1.6 um every 27.14 um join the met5 straps to the cell rails, and the SRAMs' vertical met4
+supply bars are joined to every met5 strap that crosses them.
+
+The sign-off's static IR drop analysis gives the block's own share of the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Of 1.80 V
+     - Share of the 3% limit
+     - Where
+   * - ``VPWR``
+     - 1.07 mV
+     - 0.059%
+     - 2.0%
+     - T1 (1500.75, 1634.23)
+   * - ``VGND``
+     - 0.981 mV
+     - 0.055%
+     - 1.8%
+     - T3 (3384.45, 247.33)
+
+These figures are estimates, and they rest on what the analysis assumes:
+
+- every met5 pin shape (74 of ``VPWR``, 68 of ``VGND``) is held at the ideal supply along
+  its whole length,
+- the power is that of the bench's sustained workload at tt_025C_1v80 and 1.80 V, 133.6 mW,
+  in which each SRAM counts at its typical Liberty power plus the specification's 8 mW.
+
+The specification's limit of 3% per rail covers the chip and the block together, because
+their drops add. The block uses 0.06%, so your grid has 2.94% of 1.80 V (52.9 mV) per rail
+from the supply to every point of the block's met5 pins. The drop along the straps inside the
+block's outline is yours, since the analysis held them ideal. The plan (Trigger engine plan,
+Power grid) estimates it for the bottom leg, whose straps are 3,744 um long and cross five
+SRAMs: about 0.7% per rail when you feed every strap at both ends, and about 3% when you feed
+it from one end only. Feed the bottom leg's straps from both the left and the right edge.
+
+Clocks
+------
+
+Each clock enters on a met3 pin and drives a ``clkbuf_16`` placed at that pin, so the pin's
+load is that buffer's input (7.5 fF) and a few um of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, ``func``
+     - Period, ``shift``
+     - Sinks
+   * - ``core_clk``
+     - notch, vertical edge, (1882.24, 964.58), 23 um above the inner corner
+     - 12.5 ns
+     - 50 ns
+     - 9,537 registers, 216 clock gates, 14 SRAM clock pins
+   * - ``apb_clk``
+     - left edge, (0, 489.94)
+     - 25 ns
+     - 50 ns
+     - 86 registers
+
+The two clocks are asynchronous. Every crossing between them is bounded by a maximum delay of
+one ``core_clk`` period in the SDC, so you need no relation between them.
+
+The insertion delay and the skew at the port registers were measured by ``make clock-report``
+on the finished layout of the fifth sign-off. It runs ``scripts/clock_report.tcl`` once for
+each corner, extracts the routed wires with the kit's rules for that corner, reads the SDC
+with the tree built and writes ``build/reports/clock_CORNER.txt``. Latency counts from the
+clock pin, driven by the SDC's driving cell (``buf_4``), to the clock pin of the sink. The
+port registers of an interface are those that capture from its inputs or launch its outputs.
+The offset is their largest distance from the mean of the clock's registers. These are its
+lines at ss_100C_1v60::
+
+    clock      sinks                               count      min    mean     max
+    core_clk   registers                            9537    3.234   3.683   4.173
+    core_clk   clock gates (CLK)                     216    2.552   2.882   3.231
+    core_clk   SRAM clock pins                        14    3.284   3.576   3.860
+    apb_clk    registers                              86    1.031   1.049   1.072
+
+    interface  clock       count      min    mean     max    offset
+    header     core_clk      148    3.291   3.498   3.853     0.393
+    trigger    core_clk        4    3.471   3.486   3.499     0.212
+    fifo_read  core_clk      152    3.440   3.468   3.660     0.243
+    apb        apb_clk        79    1.031   1.049   1.072     0.023
+
+and at ff_n40C_1v95::
+
+    clock      sinks                               count      min    mean     max
+    core_clk   registers                            9537    1.210   1.356   1.513
+    core_clk   clock gates (CLK)                     216    0.938   1.058   1.180
+    core_clk   SRAM clock pins                        14    1.223   1.330   1.430
+    apb_clk    registers                              86    0.400   0.408   0.419
+
+    interface  clock       count      min    mean     max    offset
+    header     core_clk      148    1.231   1.311   1.426     0.125
+    trigger    core_clk        4    1.307   1.310   1.312     0.049
+    fifo_read  core_clk      152    1.291   1.302   1.362     0.065
+    apb        apb_clk        79    0.400   0.408   0.419     0.011
+
+The sign-off of the same layout gives the same mean latencies and port offsets, and a worst
+clock slew at the sinks of 96 ps at tt_025C_1v80. Balance your clock tree to the mean
+register latency of each clock (``core_clk``: 3.683 ns at ss_100C_1v60, 1.356 ns at
+ff_n40C_1v95). The port budgets below count from that mean, so a difference between your
+tree and the block's latency at a corner comes off the slack of the header and FIFO ports.
+
+Clock gates and scan controls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers are clocked through 216 integrated clock gates (``sdlclkp_2``),
+one for each write enable. Each gate is also enabled while the core reset is asserted. The
+test enable (SCE) of every gate is ``scan_en``, so every gate passes the clock while
+``scan_en`` is 1. ``scan_mode`` makes both reset synchronizers pass their reset pins straight
+through, so the tester drives the resets. Both pins must be 0 in functional operation. Tie them
+low in the chip, or drive them from the test controller, and keep them static while the
+clocks run.
+
+Interface timing
+----------------
+
+The SDC (``constraints/trigger_engine.sdc``) gives each interface the part of the cycle that
+lies outside the block, counted from the mean clock arrival at the block's registers. Inputs
+are driven by a ``buf_4`` and outputs see the load given in the table. The slack is what the
+block leaves in that budget. It comes from the clock report above, with 5% OCV derates, 10% on
+the SRAMs' typical-only timing, and the SDC's clock uncertainty (setup 0.4 ns on ``core_clk``,
+0.75 ns on ``apb_clk``, hold 50 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget outside the block, max (min)
+     - Load
+     - Setup slack, ss
+     - Hold slack, ss
+     - Setup slack, ff
+     - Hold slack, ff
+   * - Header in
+     - ``core_clk``
+     - input 5.6 ns (0 ns)
+     - 10 fF
+     - 3.170 ns
+     - 0.777 ns
+     - 5.370 ns
+     - 0.214 ns
+   * - Triggers out
+     - ``core_clk``
+     - output 6.8 ns (0 ns)
+     - 20 fF
+     - 3.861 ns
+     - 0.975 ns
+     - 4.819 ns
+     - 0.320 ns
+   * - FIFO read in
+     - ``core_clk``
+     - input 5.0 ns (0 ns)
+     - 20 fF
+     - 0.033 ns
+     - 1.024 ns
+     - 4.702 ns
+     - 0.284 ns
+   * - FIFO read out
+     - ``core_clk``
+     - output 6.2 ns (0 ns)
+     - 20 fF
+     - 4.742 ns
+     - 0.615 ns
+     - 5.506 ns
+     - 0.187 ns
+   * - APB in
+     - ``apb_clk``
+     - input 10.0 ns (0 ns)
+     - 20 fF
+     - 10.405 ns
+     - 0.471 ns
+     - 12.992 ns
+     - 0.107 ns
+   * - APB out
+     - ``apb_clk``
+     - output 10.0 ns (0 ns)
+     - 20 fF
+     - 11.447 ns
+     - 0.870 ns
+     - 13.326 ns
+     - 0.257 ns
+
+The FIFO read input leaves only 0.033 ns at the slow corner. ``fifo_rd_en`` must arrive
+within 5.0 ns of the mean ``core_clk`` edge at the block's registers. Every other interface
+can absorb a few hundred ps of clock mismatch at both corners. The minimum budgets of 0 ns mean
+that an input may change at the clock edge itself, and the hold slack says how much earlier
+it may change.
+
+The resets are asynchronous inputs. The SDC bounds every path from a reset pin by 12.5 ns, so
+that an assertion reaches both stages of its synchronizer within a ``core_clk`` cycle, and has
+no hold check on them. In ``shift`` the scan ports
+get 20 ns of the 50 ns period outside the block (40%), and in ``func`` half of their clock's
+period.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released inside the block by a
+two-flop synchronizer in their own clock domain. No order between them is required. Both
+clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Minimum length
+     - Alone, it
+   * - ``core_rst_n``
+     - notch, vertical edge, (1882.24, 970.70)
+     - 4 ``apb_clk`` cycles (100 ns)
+     - clears every ``core_clk`` flop and the configuration, drops the FIFO's records and
+       pending triggers, holds ``trig_out`` low and ``fifo_empty`` high, and ends APB
+       transfers with ``apb_pslverr``. After the release the clear walk takes 512 cycles,
+       and the first header is accepted at the 520th ``core_clk`` edge after the edge that
+       samples the release (``STATUS.ready`` then reads 1).
+   * - ``apb_rst_n``
+     - left edge, (0, 503.54)
+     - 4 ``apb_clk`` cycles (100 ns)
+     - returns the APB slave to idle and abandons a transfer in progress. A write that the
+       core side has already taken still takes effect. The core domain and its traffic are
+       not disturbed.
+
+At power-up, assert both resets with both clocks running, hold them for at least 100 ns and
+release them in any order. Headers sent before the clear walk ends are ignored. The lengths
+are derived in the plan (Trigger engine plan, Reset), and the outcome of every transfer across
+a reset is in the interface specification (Clocks and resets).
+
+Scan
+----
+
+Every flop except the two reset synchronizers is a scan flop (``sdfxtp``). The chains are
+stitched by location, one clock domain to a chain, so no chain needs a lockup latch.
+``scan_out`` of each chain is driven by a buffer from its last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Input
+     - Output
+   * - 0
+     - ``apb_clk``
+     - 84
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1 to 6
+     - ``core_clk``
+     - 1,363 each
+     - ``scan_in[1]`` to ``scan_in[6]``
+     - ``scan_out[1]`` to ``scan_out[6]``
+   * - 7
+     - ``core_clk``
+     - 1,357
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The order of the flops in each chain, from ``scan_in`` to ``scan_out``, is written by the flow
+to ``build/flow/scan_chains.txt``. A full load takes 1,363 shift cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift setting
+     - Value
+   * - ``scan_en``, ``scan_mode``
+     - 1, 1
+   * - ``core_clk``, ``apb_clk``
+     - 50 ns (20 MHz) each
+   * - ``scan_in`` input, ``scan_out`` output
+     - 20 ns of the period outside the block, counted from the mean clock arrival
+   * - ``core_rst_n``, ``apb_rst_n``
+     - held high and steady while shifting, since ``scan_mode`` passes them straight to
+       the logic
+
+The ``shift`` mode was signed off at every corner, and a shift through all eight chains of
+the routed netlist passed in simulation. Capture with ``scan_en`` at 0 and ``scan_mode`` at 1
+is not a signed-off mode, and no test patterns are delivered. Scan shift writes the SRAMs at
+random, so apply ``core_rst_n`` after a test to run the clear walk before functional use.
+
+Not covered by the block's sign-off
+-----------------------------------
+
+The chip's sign-off must cover the following.
+
+- Metal density and fill. The block's DRC ran without the density rules, and the block holds
+  no metal fill. Only cell fill (decap and fill cells) is placed in its rows. Fill your chip,
+  the block's area included, and check density over it.
+- The insides of the SRAM macros. DRC and LVS took the seven macros as black boxes, so their
+  layouts were checked only at their boundaries and pins. The chip's full DRC and LVS with the
+  kit's SRAM layouts must include them.
+- The estimates that rest on the SRAMs' typical-only views. The kit gives the SRAMs timing
+  and power at one typical condition, so the slack of paths through the macros (derated by
+  10%), the power and the IR drop above are estimates.
+- The drop along the met5 straps inside the block's outline and everything above its met5
+  pins, as stated under Supplies.
+- Current density. The sign-off judges no electromigration limit. The plan (Power grid)
+  compares the highest currents of its IR analysis with the technology's limits.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the finished layout into ``build/views``. Take them from a
+build of the signed-off commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - the layout with the kit's cell and SRAM layouts streamed in
+   * - Abstract LEF
+     - the pins, with the L given as an OVERLAP obstruction, for your placement and routing
+   * - Liberty, slow corner
+     - a timing model of the ``func`` mode at ss_100C_1v60
+   * - Netlist
+     - the routed netlist, for your LVS and gate-level simulation
+   * - SPEF, ss and ff
+     - the block's extracted parasitics for flat timing at the slow and fast corners
+   * - SDC, one for each mode
+     - the block's own constraints for ``func`` and ``shift``
+   * - Pin order table
+     - the header pin order above
