@@ -10,7 +10,8 @@ The chip has one engine, so this block is the full size.
 
 What you see at the ports and registers is in the interface specification (Trigger engine
 interface). This document gives the structure behind it: the pipeline, the units, the
-clocks and resets, the floorplan and the derivation of the main sizes.
+clocks and resets, the floorplan, the power grid, the clock tree and the derivation of the
+main sizes.
 
 Block at a glance
 -----------------
@@ -213,6 +214,271 @@ must cross the horizontal met5 straps. The FIFO macros F0 and F1 sit on the bott
 left of the trigger and FIFO pin field at the middle of the bottom edge. The conditions fill
 the band between the inner corner and the left edge, and APB and the configuration
 registers sit at the left edge.
+
+Power grid
+----------
+
+The grid has one supply pair, ``VPWR`` and ``VGND``, on three layers of its own and on the
+top layer that the chip shares. Signals use met1 to met4 and never met5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch of each net
+     - Where
+   * - met1
+     - rails along the cell rows
+     - 0.48 um
+     - 2.72 um (a row)
+     - every row
+   * - met4
+     - vertical straps
+     - 1.6 um
+     - 27.14 um, offset 13.57 um
+     - standard-cell areas only
+   * - met5
+     - horizontal straps, the block's supply pins
+     - 1.6 um
+     - 27.2 um, the nets 13.6 um apart
+     - the whole L, over the macros too
+
+Each SRAM's vertical met4 supply bars (``vccd1``, ``vssd1``) are joined by a via4 cut to every
+met5 strap of their net that crosses them, which is why every macro stands unrotated
+(design review DR-5). The sizes follow from the current, the IR budget and the routing budget
+below.
+
+**Current.** The specification counts each SRAM as 8 mW. The standard cells take the rest of
+the sign-off's power figure of the sustained workload (133.6 mW at tt_025C_1v80, fifth
+sign-off, of which 84.5 mW is the SRAMs at their Liberty power plus 8 mW each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current at 1.80 V
+   * - Standard cells and clock trees
+     - 49.1 mW
+     - 27.3 mA
+   * - Seven SRAMs at 8 mW
+     - 56.0 mW
+     - 31.1 mA (4.4 mA each)
+   * - Total
+     - 105.1 mW
+     - 58.4 mA per rail
+
+The rows cover the L core less the macros, 5.195 - 1.804 = 3.39 mm2, so the cells draw
+14.5 mW/mm2 on average. The estimates below take four times that (58 mW/mm2) for the
+densest logic.
+
+**IR budget.** The specification allows 3% per rail (54 mV at 1.80 V) for the chip and the
+block together, since their drops add. The block keeps 0.5% (9 mV) for its drop from the met5
+pins to any cell or SRAM pin, and leaves 2.5% (45 mV) to the chip for its drop down to the
+block's met5 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the block's drop
+     - Derivation
+     - Drop
+   * - met1 rail between two met4 straps
+     - 88 nA/um on 0.26 ohm/um over 27.14 um, fed at both ends (i r L^2 / 8)
+     - 2 uV
+   * - met4 strap between two met5 straps
+     - 0.87 uA/um on 0.029 ohm/um over 27.2 um, fed at both ends
+     - 2 uV
+   * - Via stack from met1 to met4
+     - 2.4 uA a crossing through at most 21 ohm of single cuts
+     - 50 uV
+   * - via4 from met4 strap to met5
+     - 24 uA a crossing through 0.38 ohm
+     - 9 uV
+   * - SRAM supply bars and their via4 cuts
+     - 4.4 mA a macro through its bar crossings
+     - measured only
+
+So the standard-cell areas stay below 0.1 mV, and the drop of the block is that of the SRAM
+connections. The sign-off holds every met5 pin at the supply along its whole length and
+measures the rest.
+
+**Straps over the block.** The drop along the met5 straps is the chip's, because the chip
+feeds them at the block's edges. A strap of length L and 1.6 um on met5 (0.0285 ohm/sq) has
+R = 0.0285 L / 1.6, and a strap that carries I spread along it drops I R / 8 when fed at both
+ends and I R / 2 when fed at one end. Each strap carries the current of its 27.2 um band,
+with the SRAMs' current shared among the 15 straps of each net that cross a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps
+     - Length, R
+     - Current
+     - Fed at both ends
+     - Fed at one end
+   * - Bottom leg, across S, F0, F1, T2 and T3
+     - 3,744 um, 66.7 ohm
+     - 5 x 4.4 mA / 15 + 0.2 mA of cells = 1.6 mA
+     - 13.3 mV (0.74%)
+     - 53 mV (2.97%)
+   * - Bottom leg, above the macros
+     - 3,744 um, 66.7 ohm
+     - 0.10 mm2 x 14.5 mW/mm2 = 1.5 mW, 0.8 mA
+     - 6.8 mV (0.38%)
+     - 27 mV (1.5%)
+   * - Left leg, across T0 and T1
+     - 1,871 um, 33.3 ohm
+     - 2 x 4.4 mA / 15 + 0.1 mA of cells = 0.7 mA
+     - 2.9 mV (0.16%)
+     - 11.7 mV (0.65%)
+
+Fed at both ends, the worst strap takes 0.74% of the chip's 2.5%. Fed from one end, the
+bottom leg alone would use the whole limit, so the chip must feed those straps from the left
+and the right edge, as the integration notes (Trigger engine integration, Supplies) ask.
+
+**Widths and pitches.** The IR drop of the standard-cell areas does not bind, so the sizes
+come from the current limits of the technology LEF (average DC current) and from the routing
+budget.
+
+- The met5 width of 1.6 um is the layer's minimum width. Where it crosses an SRAM bar (a via
+  of 1.74 by 1.6 um) it leaves room for one via4 cut, which may carry 2.49 mA. These single cuts carry the SRAMs' current,
+  and the highest one carries 1.76 mA in the sign-off's IR analysis (``VGND`` at F0), where
+  each SRAM counts at up to 12.5 mW. That is 71% of the limit.
+- The met5 pitch of 27.2 um (ten rows) sets how many cuts each SRAM bar gets. The cut current
+  grows with the pitch, so the highest cut would reach its limit near 38 um (27.2 x 2.49 /
+  1.76). At 27.2 um the straps take 2 x 1.6 / 27.2 = 12% of met5, which the chip shares.
+  A 3.1 um strap would get two cuts per crossing and halve both the cut current and the drop
+  along the straps, for twice the share of met5.
+- A met5 strap carries at most 1.6 mA against 10.17 mA/um x 1.6 um = 16.3 mA (10%). A met4
+  strap in the cell areas carries microamperes against 10.9 mA.
+- The met4 pitch of 27.14 um (59 sites) brings a met5 strap of the same net to each met4
+  strap every 27.2 um. A 1.6 um strap with its spacing blocks three of the 0.92 um met4
+  tracks, so the pair takes 6 of 29.5 tracks, 20% of met4 in the cell areas. met4 is the
+  least loaded signal layer (352 mm of the 3,293 mm of signal wire after routing, fifth
+  sign-off), and the layout routed with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget or limit
+     - Fifth sign-off
+   * - Static IR drop, ``VPWR``
+     - 0.5% of the block, 3% in all
+     - 0.059% (1.07 mV), an estimate
+   * - Static IR drop, ``VGND``
+     - 0.5% of the block, 3% in all
+     - 0.055% (0.981 mV), an estimate
+   * - Highest via4 cut current
+     - 2.49 mA
+     - 1.76 mA (``VGND``), 1.54 mA (``VPWR``)
+   * - Highest SRAM bar current
+     - not judged
+     - 2.36 mA (``VGND``), 2.11 mA (``VPWR``)
+   * - met4 share of the grid in the cell areas
+     - 20% of the tracks
+     - 20%, routed clean
+
+The drops and currents come from the sign-off's IR analysis, which rests on the SRAMs'
+typical-only power views, so they are estimates. The sign-off does not judge current
+density. The comparison with the limits above was read by hand from its current files and is
+no check.
+
+Clock tree
+----------
+
+Both trees are built by the flow's clock tree stage from the approved clock buffers
+(``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, the last in the tree only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``core_clk``
+     - ``apb_clk``
+   * - Entry
+     - notch's vertical edge, 23 um above the inner corner, beside the intake register
+     - left edge, beside the APB slave
+   * - Root
+     - ``clkbuf_16`` at the pin, so that the port drives a short wire
+     - ``clkbuf_16`` at the pin, since the pin lies 800 um from the registers
+   * - Registers
+     - 9,537, clustered by the tree builder
+     - 86
+   * - Clock gates
+     - 216 ``sdlclkp_2`` of the configuration registers, on a branch of their own in pairs
+       at most 80 um across, each gate driving its registers
+     - none
+   * - SRAM clock pins
+     - 14, each driven by its own ``clkbuf_8`` at the pin, fed from the input net of the
+       nearest leaf buffer, so that the macro is clocked with the registers around it
+     - none
+   * - Port registers
+     - on leaf clocks. The skew step clocks a few registers of the tag table's update logic
+       later, and the ECO stage gives any input port register that it delayed its leaf clock
+       back.
+     - on leaf clocks
+
+**Insertion delay.** The root sits at the inner corner. The farthest sinks lie in the far
+corners of the left leg, about 1,870 um across and 930 um up or down, so 2.8 mm of wire from
+the root. A buffered met3 clock wire costs about 1 ns per mm at ss_100C_1v60, and the last
+three levels of fanout to 9,500 registers about 0.3 ns each, so the tree needs about 3.7 ns.
+The target is at most 4.0 ns at ss_100C_1v60. The chip balances its own tree to this
+latency, and the port budgets count from it.
+
+**Skew.** The port budgets count from the mean clock arrival at the registers, so a port
+register that is clocked away from the mean gains or loses the difference. The specification's
+sign-off holds port registers within 0.5 ns of the mean in a block with macros. The same
+bound is the target for the SRAM clock pins, since every path of a macro starts or ends at
+registers of the tree around it. Sign-off limits the clock slew at every sink to 150 ps at
+tt_025C_1v80, and the tree stage splits every clock net whose sinks see more than 150 ps at
+ss_100C_1v60 or ff_n40C_1v95. The spread of the registers has no limit of its own, and hold
+repair covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - ``core_clk`` register latency, mean (min to max)
+     - at most 4.0 ns at ss_100C_1v60
+     - 3.683 ns (3.234 to 4.173)
+     - 1.356 ns (1.210 to 1.513)
+   * - ``core_clk`` port registers, largest offset from the mean
+     - 0.5 ns
+     - 0.393 ns (header)
+     - 0.125 ns (header)
+   * - SRAM clock pins against the register mean
+     - within 0.5 ns
+     - -0.399 to +0.177 ns
+     - -0.133 to +0.074 ns
+   * - Clock gates, mean latency at CLK
+     -
+     - 2.882 ns
+     - 1.058 ns
+   * - ``apb_clk`` register latency, mean (min to max)
+     -
+     - 1.049 ns (1.031 to 1.072)
+     - 0.408 ns (0.400 to 0.419)
+   * - ``apb_clk`` port registers, largest offset from the mean
+     - 0.5 ns
+     - 0.023 ns
+     - 0.011 ns
+   * - Worst clock slew at a sink
+     - 150 ps at tt_025C_1v80
+     - 96 ps at tt_025C_1v80 (sign-off)
+     -
+
+The latencies come from ``make clock-report`` on the layout of the fifth sign-off, which
+extracts each corner with the kit's rules and equals the sign-off's own figures. Paths
+through the SRAMs rest on their typical-only timing views, so the SRAM pin latencies are
+exact but the slack of those paths is an estimate. The slew at the slow corner after routing
+was not measured.
 
 Test
 ----
