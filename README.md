@@ -58,6 +58,7 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 | `make signoff` | `make gds`, then `signoff run signoff/trigger_engine.toml` with every group, then the project's own checks on the routed layout; ends with a line of counts |
 | `make signoff-run SIGNOFF_FLAGS=--record` | the sign-off command alone, renewing `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, slow-corner Liberty model, netlist, SPEF and SDC of the slow corner, header pin order |
+| `make clock-report` | clock latency at the registers, gates and SRAM pins, port register skew and interface slack of the finished layout, one corner a session, in `build/reports/clock_CORNER.txt` |
 | `make picture` | the layout picture above, from the GDS |
 | `make model` | the protocol models (needs the Debian package `rumur`; outside CI) |
 
@@ -89,9 +90,9 @@ block is one flat level, so flat timing across a hierarchy does not apply either
 | `tests/cases/` | generated and hand-written test inputs, tests of the project's checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl library and stage scripts for Yosys and OpenROAD |
-| `scripts/` | approved cell list, stage hashing, check runner, floorplan, cell, scan and reset checks |
+| `scripts/` | approved cell list, stage hashing, check runner, floorplan, cell, scan and reset checks, clock report |
 | `signoff/` | sign-off configuration, locked limits and open items (`signoff/pending`) |
-| `doc/` | plan, interface specification, reset derivation, design review, protocol models |
+| `doc/` | plan, interface specification, integration notes, reset derivation, design review, protocol models |
 | `runs/` | run table, run records, sign-off figures (`runs/signoff.csv`), layout picture |
 
 ## RTL freeze
@@ -124,8 +125,8 @@ Open and weak points:
 
 - `make views` writes the hand-off views from the signed-off layout, but nothing checks them
   yet. The LEF abstract gives the bounding box, so the notch is not marked free, and the
-  Liberty model was written with the SDC's driving cells on the inputs. There are no
-  integration notes yet.
+  Liberty model was written with the SDC's driving cells on the inputs. The integration
+  notes are in doc/integration.rst.
 - The ECO routes every signal net again from its guides when the repair changes anything,
   since the router stopped on the kept wires (DRT-1010). That doubles the routing time.
 - Setup slack at the slow corner is thin. In `func` the worst path runs from the
