@@ -94,8 +94,8 @@ Place the block unrotated (R0), with the notch toward the front end, the bottom 
 the capture controller and the left edge toward the APB master and the tester. Only R0 was
 signed off. The header pin order is written for it, and a turned block would run its met5
 straps upright, across your own. Put the origin on a multiple of 0.46 um in x and 2.72 um in
-y. The block's routing tracks then fall on yours, if your tracks start at the chip origin
-with the kit's usual offsets (met2 0.23 + 0.46k, met3 0.34 + 0.68k, met5 1.70 + 3.40k). The
+y. The block's pins then sit on your routing tracks, if your tracks start at the chip origin
+with the offsets that the block uses (met2 at x = 0.23 + 0.46k, met3 at y = 0.34 + 0.68k). The
 y position also fixes where your met5 straps must lie (section Supplies).
 
 Your logic in the notch can come as close as the die outline. The block has no wires outside
