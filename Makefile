@@ -41,7 +41,7 @@ stage_libs = $(shell sed -n 's|^source .*(FLOW_DIR)/\(lib/[a-z_]*\.tcl\)$$|flow/
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place cts global_route \
-	detail_route eco finish gds views picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
+	detail_route eco finish gds views check-views test-check-views picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
 	test-floorplan test-flow-checks tests clean-flow FORCE
 
 all: flow
@@ -118,13 +118,33 @@ $(FLOW_OUT)/$(TOP).gds: $(FLOW_OUT)/gds.inputs
 	$(RUN) gds --out $(FLOW_OUT) -- $(KLAYOUT) -zz -r flow/scripts/stream.py -rd def_file=$(FLOW_OUT)/13_finish.def \
 		-rd kit_dir=$(KIT_DIR) -rd top=$(TOP) -rd out_file=$@
 
-# Hand-off views: the GDS, an abstract LEF, the slow-corner Liberty model, the netlist, the SPEF
-# and SDC it was timed with, and the header pin order
+# Hand-off views: the GDS, the abstract LEF, the slow-corner timing model, the netlist, SPEF of the slow and
+# fast corners, stand-alone SDC of each mode and the pin order. Their headers name the last commit that
+# changed an input of the layout.
 VIEWS_DIR := $(BUILD)/views
+LAYOUT_INPUTS := rtl design.json constraints flow/config.mk flow/header_pins.txt flow/lib \
+	$(wildcard flow/scripts/[0-9]_*.tcl flow/scripts/1[0-3]_*.tcl) flow/scripts/stream.py scripts/approved_cells.py \
+	scripts/sram_views.py
+LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_INPUTS))$(if $(shell git status --porcelain -- $(LAYOUT_INPUTS)),+changes)
 export VIEWS_DIR
 views: $(FLOW_OUT)/$(TOP).gds
-	stdbuf -oL -eL $(OPENROAD) -no_init -no_splash -exit flow/scripts/14_views.tcl
-	cp $(FLOW_OUT)/$(TOP).gds $(HEADER_PIN_ORDER) $(VIEWS_DIR)/
+	mkdir -p $(VIEWS_DIR)
+	LAYOUT_COMMIT=$(LAYOUT_COMMIT) $(RUN) 14_views --out $(FLOW_OUT) -- stdbuf -oL -eL $(OPENROAD) -no_init -no_splash \
+		-exit flow/scripts/14_views.tcl
+	for mode in func shift; do \
+		LAYOUT_COMMIT=$(LAYOUT_COMMIT) SIGNOFF_MODE=$$mode $(RUN) 14_views_sdc_$$mode --out $(FLOW_OUT) -- stdbuf -oL -eL \
+			$(OPENROAD) -no_init -no_splash -exit flow/scripts/14_views_sdc.tcl || exit 1; \
+	done
+	cp $(FLOW_OUT)/$(TOP).gds $(VIEWS_DIR)/
+
+# The hand-off views agree with each other, with the RTL and with the routed layout
+check-views:
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN_JSON) --kit $(KIT_DIR) \
+		--def $(FLOW_OUT)/13_finish.def --header-order $(HEADER_PIN_ORDER)
+
+test-check-views:
+	$(PYTHON) tests/cases/test_check_views.py --views $(VIEWS_DIR) --design $(DESIGN_JSON) --kit $(KIT_DIR) \
+		--def $(FLOW_OUT)/13_finish.def --header-order $(HEADER_PIN_ORDER)
 
 # Picture of the routed layout for the README
 picture: $(FLOW_OUT)/$(TOP).gds
@@ -132,7 +152,7 @@ picture: $(FLOW_OUT)/$(TOP).gds
 
 # Full sign-off of the finished block, then the project's own checks on it. Every check runs, and
 # the last line counts the passes and failures.
-signoff: $(FLOW_OUT)/$(TOP).gds
+signoff: views
 	$(PYTHON) scripts/run_checks.py --set signoff --keep-going --log-folder $(BUILD)/signoff_checks
 
 # The sign-off command alone, every mode and corner. SIGNOFF_FLAGS=--record renews runs/signoff.csv.

@@ -25,6 +25,8 @@ CI_CHECKS = [
 # The sign-off command on the finished layout, then the checks that it leaves to the project
 SIGNOFF_CHECKS = [
     ("sign-off, every group in both modes at every corner", ["make", "signoff-run"]),
+    ("hand-off views agree with each other and the RTL", ["make", "check-views"]),
+    ("hand-off view check rejects a damaged view", ["make", "test-check-views"]),
     ("approved cells in the routed netlist, fill and taps included", ["make", "check-cells-final"]),
     ("utilization of the L core and floorplan targets on the routed layout", ["make", "check-floorplan-final"]),
     ("scan shift through every chain of the routed netlist", ["make", "scan-sim-final"]),
