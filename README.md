@@ -55,9 +55,10 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 | `make check` | the test command: model tests, fault tests of the project's own checks, sign-off of sources (lock, design, bench, goals, coverage, mutants), the flow through placement with its checks, and the early sign-off; ends with a line of counts |
 | `make place` | synthesis, floorplan, macros, pins, taps, grid, scan, placement |
 | `make gds` | every stage to the GDS: clock trees, global and detailed routing, the timing ECO on the routed layout, fill |
-| `make signoff` | `make gds`, then `signoff run signoff/trigger_engine.toml` with every group, then the project's own checks on the routed layout; ends with a line of counts |
+| `make signoff` | `make gds` and `make views`, then `signoff run signoff/trigger_engine.toml` with every group, then the project's own checks on the routed layout and the views; ends with a line of counts |
 | `make signoff-run SIGNOFF_FLAGS=--record` | the sign-off command alone, renewing `runs/signoff.csv` |
-| `make views` | the hand-off views in `build/views/`: GDS, abstract LEF, slow-corner Liberty model, netlist, SPEF and SDC of the slow corner, header pin order |
+| `make views` | the hand-off views in `build/views/` (section Hand-off views) |
+| `make check-views` | the hand-off views against each other, the RTL top and the routed layout |
 | `make picture` | the layout picture above, from the GDS |
 | `make model` | the protocol models (needs the Debian package `rumur`; outside CI) |
 
@@ -74,10 +75,52 @@ The project's own checks in `make signoff` cover what the command does not measu
 | floorplan | the L outline, utilization of the L core (45% with 3 points either way), macro orientation and channels, pin sides and order, routing layers, scan chains | `make test-floorplan` (bad DEF and settings) |
 | scan shift | a shift through all eight chains of the routed netlist in Icarus | `make test-scan-sim` (a broken chain) |
 | four-state reset | no control output is unknown after reset, in Icarus | `make test-reset-x-sim` (a missing reset) |
+| hand-off views | the same ports, directions and widths in the RTL top, netlist, LEF, Liberty model, SPEF and pin order; the OVERLAP shape equal to the L, obstructions inside the L only, pins on their edges and equal to the layout's; setup and hold or clock to output against the right clock on every port with a budget; SDC that stands alone; each view read back in OpenROAD or OpenSTA | `make test-check-views` (14 damaged views) |
 
 The SDC sets no slew limit on clock paths (`set_max_transition -clock_path`), so no clock-pin
 slew check of the project's own applies. The sign-off's `clocks` check judges clock slew. The
 block is one flat level, so flat timing across a hierarchy does not apply either.
+
+## Hand-off views
+
+`make views` writes the views that chip integration receives into `build/views/`, from the
+finished database `build/flow/13_finish.odb`. The LEF, the timing model, the SDC and the pin
+order name in their first lines the last commit that changed an input of the layout. The LEF,
+the timing model and the pin order are also committed under `views/`, and the sign-off's
+`rebuilt` check holds them to the ones just built, so you must copy them again whenever the
+layout changes.
+
+| View | File | Contents |
+|---|---|---|
+| layout | `trigger_engine.gds` | the streamed layout with the kit's cells and SRAMs |
+| abstract | `trigger_engine.lef` | SIZE of the bounding box, the L as an OVERLAP obstruction, obstructions on li1 to met4 inside the L, signal pins on their edges, `VPWR` and `VGND` as the met5 straps |
+| timing model | `trigger_engine_ss_100C_1v60.lib` | ss_100C_1v60, mode `func`, written by `write_timing_model` |
+| netlist | `trigger_engine.v` | the routed netlist, fill and taps included |
+| parasitics | `trigger_engine_ss_100C_1v60.spef`, `trigger_engine_ff_n40C_1v95.spef` | extracted with the kit's maximum and minimum rules |
+| constraints | `trigger_engine_func.sdc`, `trigger_engine_shift.sdc` | each mode with every value resolved, for use with the netlist |
+| pin order | `trigger_engine_pins.txt` | every port with its direction, side, layer and pin centre in um, clockwise around the L |
+
+The notch is left free for the front end's cells and routing. No obstruction reaches into it,
+and each pin is cleared by its layer's spacing so that it can be reached from outside the
+block. met5 carries only the block's straps, which are its supply pins, so the chip's straps
+can join them. The kit's technology LEF defines no OVERLAP layer. Add `LAYER OVERLAP TYPE
+OVERLAP ; END OVERLAP` to the chip's copy, otherwise a reader warns and keeps only the routing
+obstructions.
+
+The timing model is written without the SDC's driving cells, loads and derates, so that no arc
+includes the delay of a driver that the block's own SDC assumes. Clock-to-output arcs are
+tables of the load. Setup and hold are single values taken at an ideal input slew, because
+`write_timing_model` writes no input-slew tables, so allow for the slew of your drivers. The
+clock insertion delay is given as `min_clock_tree_path` and `max_clock_tree_path` on each clock
+pin. Arcs through the SRAMs rest on their typical-only views and are estimates. The inputs that
+no logic reads have no arcs (`apb_paddr[1:0]`, `apb_penable` and 13 header bits, listed in
+`signoff/trigger_engine.toml`), and neither do `scan_en` and `scan_mode`, which `func` holds at
+0.
+
+The SDC of each mode is the block's own, read on the routed layout and written out resolved.
+Port delays count from a register clock pin that carries the mean clock arrival, so they are
+meant for the block's netlist and SPEF, not for a chip that times the block by its Liberty
+model.
 
 ## Where things are
 
@@ -89,7 +132,8 @@ block is one flat level, so flat timing across a hierarchy does not apply either
 | `tests/cases/` | generated and hand-written test inputs, tests of the project's checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl library and stage scripts for Yosys and OpenROAD |
-| `scripts/` | approved cell list, stage hashing, check runner, floorplan, cell, scan and reset checks |
+| `scripts/` | approved cell list, stage hashing, check runner, floorplan, cell, scan, reset and view checks |
+| `views/` | the committed abstract, timing model and pin order |
 | `signoff/` | sign-off configuration, locked limits and open items (`signoff/pending`) |
 | `doc/` | plan, interface specification, reset derivation, design review, protocol models |
 | `runs/` | run table, run records, sign-off figures (`runs/signoff.csv`), layout picture |
@@ -122,10 +166,15 @@ final commit has been made yet. The earlier misses and their fixes are in runs/.
 
 Open and weak points:
 
-- `make views` writes the hand-off views from the signed-off layout, but nothing checks them
-  yet. The LEF abstract gives the bounding box, so the notch is not marked free, and the
-  Liberty model was written with the SDC's driving cells on the inputs. There are no
-  integration notes yet.
+- The hand-off views and their check were added after the signed-off run. They were built
+  from its layout (commit 5ad32d3) and `make check-views` passed on them, but no whole
+  `make signoff` has run them yet. The committed views must be built again from the final
+  layout.
+- The timing model covers the slow corner in `func` only, and its setup and hold values do
+  not follow the input slew. The LEF carries no antenna data, and whether a placer uses its
+  OVERLAP shape to put cells in the notch has not been tried. The check does not read the
+  GDS, which the sign-off's DRC and LVS judge. There are no integration notes beyond the
+  section Hand-off views.
 - The ECO routes every signal net again from its guides when the repair changes anything,
   since the router stopped on the kept wires (DRT-1010). That doubles the routing time.
 - Setup slack at the slow corner is thin. In `func` the worst path runs from the
