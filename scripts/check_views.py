@@ -404,6 +404,13 @@ def read_budgets(path, mode):
     return budgets
 
 
+# Inputs that the sign-off configuration declares unread, each with its reason there
+def read_unread(path):
+    configuration = tomllib.loads(Path(path).read_text())
+    return {name for entry in configuration.get("allow", []) if entry.get("what") == "unread_input"
+            for name in entry.get("names", [])}
+
+
 # SPEF: the design name and the ports with their directions
 def read_spef(path):
     design = None
@@ -574,6 +581,7 @@ def main():
     parser.add_argument("--header-order", type=Path, required=True)
     parser.add_argument("--spec", type=Path, default=Path("doc/interface.rst"))
     parser.add_argument("--limits", type=Path, default=Path("signoff/trigger_engine.limits.toml"))
+    parser.add_argument("--config", type=Path, default=Path("signoff/trigger_engine.toml"))
     args = parser.parse_args()
     report = Report()
     top = json.loads(args.design.read_text())["top"]
@@ -596,6 +604,7 @@ def main():
     header_order = load("header order", read_header_order, args.header_order)
     spec_clocks = load("interface specification", read_spec_clocks, args.spec)
     budgets = load("port budgets", read_budgets, args.limits, SPEC_MODE)
+    declared_unread = load("unread inputs", read_unread, args.config)
     spefs = {corner: load(f"SPEF {corner}", read_spef, views / f"{top}_{corner}.spef") for corner in SPEF_CORNERS}
     sdcs = {mode: load(f"SDC {mode}", Path.read_text, views / f"{top}_{mode}.sdc") for mode in MODES}
 
@@ -763,8 +772,8 @@ def main():
             if complete:
                 key = f"{'setup and hold' if direction == 'input' else 'clock to output'} against {clock}"
                 counts[key] = counts.get(key, 0) + 1
-            elif direction == "input" and not arcs and bit in unread:
-                report.note(f"{bit} has no arc: the netlist connects the input to nothing")
+            elif direction == "input" and not arcs and bit in unread and bit in (declared_unread or set()):
+                report.note(f"{bit} has no arc: an unread input, which the netlist connects to nothing")
             else:
                 missing.append(bit)
         for key, count in sorted(counts.items()):

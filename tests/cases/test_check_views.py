@@ -60,6 +60,8 @@ FAULTS = [
      "FAIL Liberty model is readable"),
     ("netlist bus narrowed", f"{TOP}.v", edit(r"input \[31:0\] hdr_timestamp;", "input [30:0] hdr_timestamp;"),
      "FAIL netlist: every RTL port bit present (1 missing: hdr_timestamp[31]"),
+    ("unread input left undeclared", "signoff configuration", edit(r'"apb_penable", ', ""),
+     "FAIL every budgeted port has its arcs against its clock (1 without: apb_penable"),
     ("header pins out of order", f"{TOP}_pins.txt", swap_rows("hdr_data[127]", "hdr_data[126]"),
      "FAIL 163 header ports in the front end's order"),
     ("SDC sources the sign-off helpers", f"{TOP}_func.sdc", lambda text: "source /opt/signoff/sdc.tcl\n" + text,
@@ -89,9 +91,9 @@ def main():
         passed += ok
         failed += not ok
 
-    def run_check(views):
+    def run_check(views, config=ROOT / "signoff" / f"{TOP}.toml"):
         command = [sys.executable, str(SCRIPT), "--views", str(views), "--design", str(args.design), "--kit", str(args.kit),
-                   "--def", str(args.def_file), "--header-order", str(args.header_order)]
+                   "--def", str(args.def_file), "--header-order", str(args.header_order), "--config", str(config)]
         return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
 
     result = run_check(args.views)
@@ -103,15 +105,21 @@ def main():
             views = Path(folder)
             for path in sorted(args.views.iterdir()):
                 (views / path.name).symlink_to(path.resolve())
-            (views / view).unlink()
-            if plant is not None:
-                try:
-                    (views / view).write_text(plant((args.views / view).read_text()))
-                except RuntimeError as error:
-                    verdict(False, f"{name}: {error}")
-                    continue
+            config = ROOT / "signoff" / f"{TOP}.toml"
+            try:
+                if view == "signoff configuration":
+                    damaged = views / config.name
+                    damaged.write_text(plant(config.read_text()))
+                    config = damaged
+                else:
+                    (views / view).unlink()
+                    if plant is not None:
+                        (views / view).write_text(plant((args.views / view).read_text()))
+            except RuntimeError as error:
+                verdict(False, f"{name}: {error}")
+                continue
             print(f"test_check_views: {name} ({view})", flush=True)
-            result = run_check(views)
+            result = run_check(views, config)
             verdict(result.returncode == 1, f"{name}: rejected", result.stdout[-3000:] + result.stderr[-2000:])
             verdict(expected in result.stdout, f"{name}: reported as '{expected}'", result.stdout[-3000:])
             verdict(result.stdout.rstrip().splitlines()[-1:] != [] and

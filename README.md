@@ -75,7 +75,7 @@ The project's own checks in `make signoff` cover what the command does not measu
 | floorplan | the L outline, utilization of the L core (45% with 3 points either way), macro orientation and channels, pin sides and order, routing layers, scan chains | `make test-floorplan` (bad DEF and settings) |
 | scan shift | a shift through all eight chains of the routed netlist in Icarus | `make test-scan-sim` (a broken chain) |
 | four-state reset | no control output is unknown after reset, in Icarus | `make test-reset-x-sim` (a missing reset) |
-| hand-off views | the same ports, directions and widths in the RTL top, netlist, LEF, Liberty model, SPEF and pin order; the OVERLAP shape equal to the L, obstructions inside the L only, pins on their edges and equal to the layout's; setup and hold or clock to output against the right clock on every port with a budget; SDC that stands alone; each view read back in OpenROAD or OpenSTA | `make test-check-views` (14 damaged views) |
+| hand-off views | the same ports, directions and widths in the RTL top, netlist, LEF, Liberty model, SPEF and pin order; the OVERLAP shape equal to the L, obstructions inside the L only, pins on their edges and equal to the layout's; setup and hold or clock to output against the right clock on every port with a budget; SDC that stands alone; each view read back in OpenROAD or OpenSTA | `make test-check-views` (14 damaged views, an undeclared unread input) |
 
 The SDC sets no slew limit on clock paths (`set_max_transition -clock_path`), so no clock-pin
 slew check of the project's own applies. The sign-off's `clocks` check judges clock slew. The
