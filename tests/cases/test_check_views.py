@@ -64,7 +64,7 @@ FAULTS = [
      "FAIL every budgeted port has its arcs against its clock (1 without: apb_penable"),
     ("header pins out of order", f"{TOP}_pins.txt", swap_rows("hdr_data[127]", "hdr_data[126]"),
      "FAIL 163 header ports in the front end's order"),
-    ("SDC sources the sign-off helpers", f"{TOP}_func.sdc", lambda text: "source /opt/signoff/sdc.tcl\n" + text,
+    ("SDC sources the sign-off procedures", f"{TOP}_func.sdc", lambda text: "source /opt/signoff/sdc.tcl\n" + text,
      "FAIL SDC func stands alone"),
     ("SDC names a pin that the netlist lacks", f"{TOP}_shift.sdc", edit(r"-reference_pin \[get_pins \{", "-reference_pin [get_pins {missing_"),
      "pins named, all on instances of the netlist (1 not: missing_"),
