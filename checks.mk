@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/trigger_engine.toml
 
-.PHONY: check test-model signoff-ci model
+.PHONY: check test-model signoff-ci signoff-goals model
 
 # Every check that CI runs, with one closing line of counts
 check:
@@ -14,7 +14,11 @@ test-model:
 
 # Sign-off groups that need only the sources
 signoff-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,mutants,coverage --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+
+# The goals on the placed layout, whose outline gives the die area, and the bench, which gives the rest
+signoff-goals: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D stage=9_place --only bench,goals,placement --out $(BUILD)/signoff/ci_goals
 
 # Protocol models, outside CI
 model:

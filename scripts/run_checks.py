@@ -10,11 +10,12 @@ import time
 CI_CHECKS = [
     ("model tests", ["make", "test-model"]),
     ("approved cell list rejects a forbidden cell", ["make", "test-cells"]),
-    ("sign-off lock, design, bench, goals, coverage and mutants", ["make", "signoff-ci"]),
+    ("sign-off lock, design, bench, coverage and mutants", ["make", "signoff-ci"]),
     ("four-state reset simulation", ["make", "reset-x-sim"]),
     ("four-state reset simulation rejects a missing reset", ["make", "test-reset-x-sim"]),
     ("flow stops on a bad constraint, macro or supply", ["make", "test-flow-checks"]),
     ("flow through placement", ["make", "place"]),
+    ("sign-off goals on the placed outline, with the bench", ["make", "signoff-goals"]),
     ("approved cells in the placed design", ["make", "check-cells"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("floorplan check rejects a bad input", ["make", "test-floorplan"]),
