@@ -184,7 +184,7 @@ SCAN_NETLIST ?= $(FLOW_OUT)/9_place.v
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 SIM_OUT := $(BUILD)/vscripts
 
-.PHONY: scan-sim scan-sim-final test-scan-sim reset-x-sim test-reset-x-sim
+.PHONY: scan-sim scan-sim-final test-scan-sim reset-x-sim test-reset-x-sim inside-bench test-inside-bench
 
 scan-sim: $(SCAN_STAGE)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SIM_OUT)/scan
@@ -201,3 +201,10 @@ reset-x-sim:
 
 test-reset-x-sim:
 	$(PYTHON) tests/cases/test_reset_x_sim.py --design $(DESIGN_JSON) --out $(SIM_OUT)/test_reset_x
+
+# Testbench runs that reach inside the design, with SRAM collision monitors
+inside-bench:
+	$(PYTHON) scripts/inside_bench.py --design $(DESIGN_JSON) --out $(SIM_OUT)/inside_bench
+
+test-inside-bench:
+	$(PYTHON) tests/cases/test_inside_bench.py --design $(DESIGN_JSON) --out $(SIM_OUT)/test_inside_bench

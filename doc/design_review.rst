@@ -212,5 +212,13 @@ specification states. No fault was found. Two observations were taken as follows
        read and a write of one address on one edge. An unintended collision on the shadow
        or FIFO macros would be hidden among them.
      - minor
-     - Open. The bench could count the warnings per macro and accept them on the tag
-       macros only.
+     - A monitor on the ports of all seven macros judges every such edge. On a tag macro the
+       pair is defined when W writes the entry that the macro read three edges earlier, so
+       W2's forwarding replaces the read. The shadow and FIFO macros have no defined pair.
+       An undefined collision fails the run, and every run prints the counts per group. The
+       monitor reaches inside the design, which the sign-off bench must not do, so it runs
+       in the inside testbench (``make inside-bench``, every bench run). The kit model
+       prints its warning with no parameter, define or plusarg to stop it, so the tag
+       macros' warnings stay in the logs, one for each defined collision counted. With the
+       shadow reading on the colliding edge, the sign-off bench still passes and the inside
+       testbench fails (``make test-inside-bench``).

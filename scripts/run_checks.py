@@ -13,6 +13,8 @@ CI_CHECKS = [
     ("sign-off lock, design, bench, goals, coverage and mutants", ["make", "signoff-ci"]),
     ("four-state reset simulation", ["make", "reset-x-sim"]),
     ("four-state reset simulation rejects a missing reset", ["make", "test-reset-x-sim"]),
+    ("testbench runs with SRAM collision monitors", ["make", "inside-bench"]),
+    ("inside testbench rejects a shadow collision", ["make", "test-inside-bench"]),
     ("flow stops on a bad constraint, macro or supply", ["make", "test-flow-checks"]),
     ("flow through placement", ["make", "place"]),
     ("approved cells in the placed design", ["make", "check-cells"]),

@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Testbench runs with SRAM collision monitors, in Verilator"""
+
+import argparse
+import json
+import shutil
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import sim_models  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+TOP = "trigger_engine_inside_tb"
+INSIDE_BENCH = ROOT / "tb" / "trigger_engine_inside_tb.sv"
+
+RUN_SECONDS = 40
+
+# Cell models without delays, as the sign-off bench simulates them
+CELL_DEFINES = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
+
+VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique",
+                   "--x-assign", "unique", "-j", "4"]
+
+
+def fail(message):
+    print(f"inside_bench: {message}")
+    print("FAIL inside testbench runs")
+    return 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json")
+    parser.add_argument("--out", type=Path, default=Path("build/vscripts/inside_bench"))
+    args = parser.parse_args()
+    started = time.time()
+
+    # Check the tool and the inputs
+    if shutil.which("verilator") is None:
+        return fail("verilator not found")
+    design = json.loads(args.design.read_text())
+    bench = design["bench"]
+    files = [Path(name) if Path(name).is_absolute() else ROOT / name for name in design["files"]]
+    bench_files = [ROOT / name for name in bench["files"]] + [INSIDE_BENCH]
+    for path in files + bench_files:
+        if not path.is_file():
+            return fail(f"missing {path}")
+    period = design["clocks"][0]["period_ns"]
+    runs = bench["plusargs"]
+    sim_models.check_kit()
+    args.out.mkdir(parents=True, exist_ok=True)
+    print(f"inside_bench: {len(files)} RTL files from {args.design}, {len(runs)} runs", flush=True)
+
+    # Build
+    models = sim_models.sram_models(args.out / "models")
+    includes = [f"-I{ROOT / name}" for name in bench["inc"]]
+    simulator = args.out / "obj" / "bench"
+    simulator.unlink(missing_ok=True)
+    command = (["verilator", *VERILATOR_FLAGS, *CELL_DEFINES, *includes, "--Mdir", args.out / "obj",
+                "--top-module", TOP, "-o", "bench"] + sim_models.CELL_MODELS + models + files + bench_files)
+    print(f"inside_bench: building {TOP} with Verilator, log {args.out / 'build.log'}", flush=True)
+    code, lines, seconds = sim_models.run(command, args.out / "build.log", "inside_bench:   ",
+                                          lambda line: line.startswith("%Error"))
+    if code != 0 or not simulator.is_file():
+        return fail(f"Verilator cannot build the testbench (code {code})")
+    print(f"inside_bench: built in {seconds:.0f} s", flush=True)
+
+    # Run each test and judge it as the sign-off judges a bench run
+    failed = 0
+    for plusargs in runs:
+        name = plusargs.replace("+", "").replace(" ", ",")
+        log = args.out / f"run.{name}.log"
+        run_command = [simulator, "+verilator+seed+1", *plusargs.split(), f"+period_ns={period}"]
+        code, lines, seconds = sim_models.run(run_command, log, "    ",
+                                              lambda line: line.startswith(("ERROR", "INFO SRAM")))
+        verdicts = [line for line in lines if line.startswith("BENCH ")]
+        errors = [line for line in lines if line.startswith("ERROR")]
+        passed = code == 0 and verdicts == ["BENCH PASS"] and not errors and seconds <= RUN_SECONDS
+        if seconds > RUN_SECONDS:
+            print(f"inside_bench: {plusargs} took {seconds:.0f} s, over {RUN_SECONDS} s", flush=True)
+        print(f"inside_bench: {plusargs} {'passed' if passed else 'failed'} in {seconds:.1f} s, log {log}",
+              flush=True)
+        failed += not passed
+
+    print(f"inside_bench: {len(runs) - failed} of {len(runs)} runs passed in {time.time() - started:.0f} s")
+    if failed:
+        print("FAIL inside testbench runs")
+        return 1
+    print("PASS inside testbench runs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

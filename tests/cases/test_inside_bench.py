@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Tests that the inside testbench runs fail on the faults that they are written for"""
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+SCRIPT = ROOT / "scripts" / "inside_bench.py"
+
+# Patch, a run that must fail with it, and a message that it must print
+FAULTS = [
+    ("shadow_read_collision.patch", "+test=timeout +seed=4", "undefined SRAM collision"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json")
+    parser.add_argument("--out", type=Path, default=Path("build/vscripts/test_inside_bench"))
+    args = parser.parse_args()
+    design = json.loads(args.design.read_text())
+    passed = 0
+    failed = 0
+
+    def verdict(ok, name):
+        nonlocal passed, failed
+        print(f"{'PASS' if ok else 'FAIL'} {name}", flush=True)
+        passed += ok
+        failed += not ok
+
+    for patch_name, run, message in FAULTS:
+        # Patch a copy of the RTL
+        case = args.out / Path(patch_name).stem
+        shutil.rmtree(case, ignore_errors=True)
+        shutil.copytree(ROOT / "rtl", case / "rtl")
+        applied = subprocess.run(["patch", "-p1", "-d", str(case), "-i", str(HERE / patch_name)],
+                                 capture_output=True, text=True)
+        if applied.returncode != 0:
+            verdict(False, f"{patch_name} applies: {applied.stdout.strip()} {applied.stderr.strip()}")
+            continue
+        changed = dict(design, files=[str((case / name).resolve()) if name.startswith("rtl/") else name
+                                      for name in design["files"]])
+        (case / "design.json").write_text(json.dumps(changed, indent=2))
+
+        # Run every test on it
+        print(f"test_inside_bench: {patch_name}", flush=True)
+        result = subprocess.run([sys.executable, str(SCRIPT), "--design", str(case / "design.json"),
+                                 "--out", str(case / "sim")], capture_output=True, text=True)
+        (case / "run.log").write_text(result.stdout + result.stderr)
+        print("\n".join("    " + line for line in result.stdout.splitlines()
+                        if " passed in " in line or " failed in " in line or line.startswith(("FAIL", "PASS"))),
+              flush=True)
+        verdict(result.returncode == 1 and "FAIL inside testbench runs" in result.stdout,
+                f"{patch_name} fails the inside testbench runs")
+        verdict(f"inside_bench: {run} failed" in result.stdout, f"{run} fails")
+        run_log = case / "sim" / f"run.{run.replace('+', '').replace(' ', ',')}.log"
+        verdict(run_log.is_file() and message in run_log.read_text(), f"{run} reports: {message}")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
