@@ -79,7 +79,10 @@ First review
        every 53.7 s.
      - minor
      - 40-bit counter and 31-bit coarse issue time; the events repeat after 2^40 cycles.
-     - model tests of the age arithmetic across the coarse wrap
+     - inside testbench run ``wrap``: the scanner's counter is started two ticks before
+       coarse time passes 2^23, where a 32-bit counter wraps, and two ticks before the 2^40
+       wrap, and timeouts are checked on both sides of each (fails with coarse time from
+       count[31:9]); model tests of the age arithmetic
    * - DR-9
      - A header-lane and a timeout-lane condition complete a level in one cycle; the record
        has room for one side, tag and latency.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Testbench runs with SRAM collision monitors, in Verilator"""
+"""Testbench runs with SRAM collision monitors and counter starts, in Verilator"""
 
 import argparse
 import json
@@ -15,6 +15,8 @@ ROOT = Path(__file__).resolve().parent.parent
 TOP = "trigger_engine_inside_tb"
 INSIDE_BENCH = ROOT / "tb" / "trigger_engine_inside_tb.sv"
 
+# Runs that need the counter starts, beside every run of the sign-off bench
+COUNTER_RUNS = ["+test=wrap +seed=13", "+test=counts +seed=14"]
 RUN_SECONDS = 40
 
 # Cell models without delays, as the sign-off bench simulates them
@@ -49,7 +51,7 @@ def main():
         if not path.is_file():
             return fail(f"missing {path}")
     period = design["clocks"][0]["period_ns"]
-    runs = bench["plusargs"]
+    runs = bench["plusargs"] + COUNTER_RUNS
     sim_models.check_kit()
     args.out.mkdir(parents=True, exist_ok=True)
     print(f"inside_bench: {len(files)} RTL files from {args.design}, {len(runs)} runs", flush=True)
@@ -75,7 +77,8 @@ def main():
         log = args.out / f"run.{name}.log"
         run_command = [simulator, "+verilator+seed+1", *plusargs.split(), f"+period_ns={period}"]
         code, lines, seconds = sim_models.run(run_command, log, "    ",
-                                              lambda line: line.startswith(("ERROR", "INFO SRAM")))
+                                              lambda line: line.startswith(("ERROR", "INFO wrap", "INFO counts",
+                                                                            "INFO SRAM")))
         verdicts = [line for line in lines if line.startswith("BENCH ")]
         errors = [line for line in lines if line.startswith("ERROR")]
         passed = code == 0 and verdicts == ["BENCH PASS"] and not errors and seconds <= RUN_SECONDS

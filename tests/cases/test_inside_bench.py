@@ -15,6 +15,8 @@ SCRIPT = ROOT / "scripts" / "inside_bench.py"
 # Patch, a run that must fail with it, and a message that it must print
 FAULTS = [
     ("shadow_read_collision.patch", "+test=timeout +seed=4", "undefined SRAM collision"),
+    ("narrow_coarse_time.patch", "+test=wrap +seed=13", "directed case: trig_out expected 0001 seen 0000"),
+    ("qualified_count_bit20.patch", "+test=counts +seed=14", "QUALIFIED_COUNT expected 00100003 seen 00000003"),
 ]
 
 
