@@ -184,7 +184,8 @@ SCAN_NETLIST ?= $(FLOW_OUT)/9_place.v
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 SIM_OUT := $(BUILD)/vscripts
 
-.PHONY: scan-sim scan-sim-final test-scan-sim reset-x-sim test-reset-x-sim inside-bench test-inside-bench
+.PHONY: scan-sim scan-sim-final test-scan-sim reset-x-sim test-reset-x-sim inside-bench test-inside-bench \
+	valid-term-proof test-valid-term-proof
 
 scan-sim: $(SCAN_STAGE)
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SIM_OUT)/scan
@@ -209,3 +210,12 @@ inside-bench:
 
 test-inside-bench:
 	$(PYTHON) tests/cases/test_inside_bench.py --design $(DESIGN_JSON) --out $(SIM_OUT)/test_inside_bench
+
+# Proof that four counter pulses need no valid term in functional operation, and its
+# counterexample with scan_mode free (sby returns 2 for a failed assertion)
+valid-term-proof:
+	cd tests/cases && sby -f -d $(abspath $(SIM_OUT))/valid_term_proof counter_valid_terms.sby prove
+
+test-valid-term-proof:
+	cd tests/cases && sby -f -d $(abspath $(SIM_OUT))/valid_term_scan_free counter_valid_terms.sby scan_free; \
+		status=$$?; test $$status -eq 2 && echo "PASS the proof fails with scan_mode free"

@@ -16,6 +16,8 @@ CI_CHECKS = [
     ("testbench runs with SRAM collision monitors and counter wraps", ["make", "inside-bench"]),
     ("inside testbench rejects a shadow collision, a narrowed coarse time and a lost count bit",
      ["make", "test-inside-bench"]),
+    ("proof that four counter pulses need no valid term", ["make", "valid-term-proof"]),
+    ("valid term proof fails with scan_mode free", ["make", "test-valid-term-proof"]),
     ("flow stops on a bad constraint, macro or supply", ["make", "test-flow-checks"]),
     ("flow through placement", ["make", "place"]),
     ("approved cells in the placed design", ["make", "check-cells"]),
