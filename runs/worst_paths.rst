@@ -128,14 +128,26 @@ distance to remove.
 Fix
 ---
 
-Both setup causes are places, and both are fixed at placement in commit 9c4f97a:
+The FIFO's cause is fixed at placement in commit 9c4f97a. The global-placement stage sets the
+FIFO's read control registers (``read_pointer``, ``read_pointer_ahead``, ``read_pending``,
+``spare_valid``, ``fifo_empty``, ``popped``; 22 flops) in two columns at the left end of the
+pin field, 60 um above the core's bottom edge, and holds them there (FIRM) through global
+placement, so that the logic between them and ``fifo_rd_en`` follows. Detailed placement then
+legalizes them. A fence region was tried first, and the global placer diverged on it
+(GPL-0304, a region of 22 cells in four bins).
 
-- The global-placement stage sets the FIFO's read control registers (``read_pointer``,
-  ``read_pointer_ahead``, ``read_pending``, ``spare_valid``, ``fifo_empty``, ``popped``; 22
-  flops) in two columns at the left end of the pin field, 60 um above the core's bottom edge,
-  and holds them there (FIRM) through global placement, so that the logic between them and
-  ``fifo_rd_en`` follows. Detailed placement then legalizes them. A fence region was tried
-  first: the global placer diverged on it (GPL-0304, a region holding 22 cells in four bins).
-- The left-edge pin list now starts with ``apb_clk``, ``apb_rst_n``, ``apb_pready`` and
-  ``apb_pslverr``, so that the reset and the handshake outputs are neighbours.
+In a trial run from that commit, the worst ``func`` setup slack at placement went from
++1.125 ns to +1.993 ns, where the worst path is now the prescaler's write decode, and the
+``fifo_rd_en`` paths to the head register kept +2.115 ns. After global routing the slack
+was +0.413 ns against +0.195 ns in the fifth sign-off's run.
 
+The same trial also started the left-edge pin list with ``apb_clk``, ``apb_rst_n``,
+``apb_pready`` and ``apb_pslverr``, to put the reset beside the handshake outputs. That spread
+the APB registers between the two ends of the APB pin group, and the ``apb_clk`` tree came out
+of global routing with a latency spread of 0.41 ns (1.545 to 1.959 ns) and 26 clock pins over
+150 ps of slew at ss_100C_1v60 (worst 0.277 ns, at ``apb_pslverr``), against 0.04 ns and none
+in the fifth sign-off's run. The pin order was therefore put back, and the ``shift`` path from
+``apb_rst_n`` to ``apb_pready`` keeps its small margin. It is not a distance across the L, and
+it met its bound at every sign-off.
+
+The figures after the fix are in run record signoff_sixth.rst.

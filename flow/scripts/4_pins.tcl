@@ -51,10 +51,9 @@ close $fp
 set bottom_pins [concat [expand_bus {trig_out[3:0]}] fifo_rd_en fifo_empty [expand_bus {fifo_rd_data[63:0]}]]
 place_edge_pins $bottom_pins met2 $field_left 0 $field_right 0 up
 
-# APB and scan on the left edge, above the timeout shadow. The handshake outputs sit beside the APB
-# reset, which reaches them through the synchronizer's bypass in shift.
-set left_pins [concat apb_clk apb_rst_n apb_pready apb_pslverr apb_psel apb_penable apb_pwrite \
-    [expand_bus {apb_paddr[11:0]}] [expand_bus {apb_pwdata[31:0]}] [expand_bus {apb_prdata[31:0]}] \
+# APB and scan on the left edge, above the timeout shadow
+set left_pins [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [expand_bus {apb_paddr[11:0]}] \
+    [expand_bus {apb_pwdata[31:0]}] [expand_bus {apb_prdata[31:0]}] apb_pready apb_pslverr \
     scan_en scan_mode [expand_bus {scan_in[7:0]}] [expand_bus {scan_out[7:0]}]]
 place_edge_pins $left_pins met3 0 [expr {$bottom_row_top + $channel}] 0 [expr {$height - $keepout}] right
 
