@@ -409,6 +409,11 @@ condition in ``LEVEL_n_MASK_A`` and B any in ``LEVEL_n_MASK_B``.
 - While waiting for B, B completes the level. Otherwise an A renews the window. A window of
   W cycles accepts B in the W cycles that follow the latest A. When it expires without B, the
   sequence restarts at level 0, waiting for A. A window of 0 never expires.
+- A window expires only while ``MASK_A`` of its level is not 0. If ``MASK_A`` is written to 0
+  while the level waits for B, the level goes on waiting for B with no window. If it is then
+  written with a nonzero value while the level still waits, the window counts on from the
+  latest A, so a window that has already run out expires in the first cycle with neither A
+  nor B.
 - When level n completes, output n pulses if ``SEQ_CONTROL.output_enable[n]`` is 1. After
   the last used level, the sequence restarts at level 0, else it moves to level n+1. In both
   cases it waits for A, and the events of the completing cycle are not applied to the new
