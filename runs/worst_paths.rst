@@ -136,18 +136,40 @@ placement, so that the logic between them and ``fifo_rd_en`` follows. Detailed p
 legalizes them. A fence region was tried first, and the global placer diverged on it
 (GPL-0304, a region of 22 cells in four bins).
 
-In a trial run from that commit, the worst ``func`` setup slack at placement went from
-+1.125 ns to +1.993 ns, where the worst path is now the prescaler's write decode, and the
-``fifo_rd_en`` paths to the head register kept +2.115 ns. After global routing the slack
-was +0.413 ns against +0.195 ns in the fifth sign-off's run.
+A trial ``make signoff`` of that commit ended in SIGNOFF PASS (29 passed). Its ``func``
+figures against the fifth sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func, ss_100C_1v60)
+     - Fifth sign-off
+     - Trial, 9c4f97a
+   * - Setup WNS after placement, before repair (flow)
+     - +1.125 ns, ``fifo_rd_en`` to ``read_pointer_ahead[7]``
+     - +1.993 ns, prescaler write decode
+   * - Setup WNS after global routing (flow)
+     - +0.195 ns
+     - +0.413 ns
+   * - Setup WNS at sign-off
+     - +0.033 ns, ``fifo_rd_en`` to ``read_pointer_ahead[7]``
+     - +0.370 ns, ``fifo_rd_en`` to ``fifo_rd_data[11]``
+   * - Hold WNS at sign-off, ff_n40C_1v95
+     - +0.055 ns
+     - +0.051 ns
+
+The read pointer paths left the ten worst, and the worst ``func`` path now ends at the head
+register by the pins.
 
 The same trial also started the left-edge pin list with ``apb_clk``, ``apb_rst_n``,
 ``apb_pready`` and ``apb_pslverr``, to put the reset beside the handshake outputs. That spread
 the APB registers between the two ends of the APB pin group, and the ``apb_clk`` tree came out
 of global routing with a latency spread of 0.41 ns (1.545 to 1.959 ns) and 26 clock pins over
 150 ps of slew at ss_100C_1v60 (worst 0.277 ns, at ``apb_pslverr``), against 0.04 ns and none
-in the fifth sign-off's run. The pin order was therefore put back, and the ``shift`` path from
-``apb_rst_n`` to ``apb_pready`` keeps its small margin. It is not a distance across the L, and
-it met its bound at every sign-off.
+in the fifth sign-off's run. The trial's ``shift`` setup slack rose to +0.533 ns, but its clock
+slew at tt_025C_1v80 came to 139.7 ps against the limit of 150 ps (96 ps in the fifth
+sign-off), and its port skew to 0.439 ns (0.39 ns). The pin order was therefore put back in
+commit 01e8ce8, and the ``shift`` path from ``apb_rst_n`` to ``apb_pready`` keeps its small
+margin. It is not a distance across the L, and it met its bound at every sign-off.
 
 The figures after the fix are in run record signoff_sixth.rst.
