@@ -218,3 +218,13 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 2,485,885
      - signoff_fifth.rst
+   * - FIFO read registers held by their pins, APB handshake pins by apb_rst_n, incremental ECO route (trial)
+     - 9c4f97a
+     - sign-off (PASS)
+     - +0.370
+     - 0.000
+     - +0.051 (ff)
+     - 0
+     - 0
+     - 2,486,129
+     - worst_paths.rst, eco_incremental_route.rst
