@@ -120,3 +120,45 @@ proc is_synchronizer {inst patterns} {
     }
     return 0
 }
+
+# Whether a clock gate lies between a flop's clock pin and the clock port
+proc is_gated {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set cell [$driver getInst]
+        if {[string match *dlclkp* [[$cell getMaster] getName]]} {
+            return 1
+        }
+        set iterm [$cell findITerm A]
+        if {$iterm eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Swap into position 'at' (0 or end) the nearest flop that may end a chain: no synchronizer stage,
+# and no register behind a clock gate, whose later clock would break the port skew limit at the
+# scan ports
+proc settle_chain_end {chain at synchronizers} {
+    set last [expr {[llength $chain] - 1}]
+    set position [expr {$at eq "end" ? $last : 0}]
+    set step [expr {$at eq "end" ? -1 : 1}]
+    for {set i $position} {$i >= 0 && $i <= $last} {incr i $step} {
+        set inst [lindex $chain $i]
+        if {![is_synchronizer $inst $synchronizers] && ![is_gated $inst]} {
+            set chain [lreplace $chain $i $i [lindex $chain $position]]
+            return [lreplace $chain $position $position $inst]
+        }
+    }
+    error "flow: no flop may end a chain of [llength $chain]"
+}
+

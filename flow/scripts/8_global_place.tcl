@@ -84,17 +84,9 @@ set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 for {set k 0} {$k < [llength $chains]} {incr k} {
     set chain [lindex $chains $k]
 
-    # Move a synchronizer stage away from the chain's end
-    if {[is_synchronizer [lindex $chain end] $synchronizers]} {
-        for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
-            set inst [lindex $chain $i]
-            if {![is_synchronizer $inst $synchronizers]} {
-                set chain [lreplace $chain $i $i [lindex $chain end]]
-                set chain [lreplace $chain end end $inst]
-                break
-            }
-        }
-    }
+    # Keep synchronizer stages and gated registers off both ends of the chain
+    set chain [settle_chain_end $chain 0 $synchronizers]
+    set chain [settle_chain_end $chain end $synchronizers]
 
     set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
     foreach inst $chain {
