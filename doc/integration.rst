@@ -10,10 +10,14 @@ you need to place, power, clock, time, reset and test the block. What the block 
 ports is in the interface specification (Trigger engine interface), and how it is built is in
 the plan (Trigger engine plan).
 
-Unless a table names another run, every figure here was read from the layout of the fifth
-sign-off (commit 5ad32d3, run record signoff_fifth.rst), which ended with SIGNOFF PASS. The
-clock and interface figures come from ``make clock-report`` run on that layout. A later
-sign-off renews the figures in the tables and the report output, and nothing else.
+Unless a table names another run, every figure here was read from the layout of the
+uninterrupted sign-off of commit 01e8ce8 (run record signoff_sixth.rst). The clock figures come
+from ``make clock-report`` run on that layout. That sign-off ended with SIGNOFF FAIL, so the
+block is not signed off. Its clock check found two registers at the scan ports clocked 0.602 ns
+after the mean clock arrival, over the limit of 0.5 ns (section Scan), and its record check
+found 18,290 endpoints under timing exceptions where 18,322 were recorded. Every other check of
+the command passed, and so did the project's own six checks of that run. A later sign-off
+renews the figures in the tables and the report output, and nothing else.
 
 Outline and placement
 ---------------------
@@ -92,7 +96,7 @@ The 32x512 macro is ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 by 416.54 um) 
 
 Place the block unrotated (R0), with the notch toward the front end, the bottom edge toward
 the capture controller and the left edge toward the APB master and the tester. Only R0 was
-signed off. The header pin order is written for it, and a turned block would run its met5
+checked. The header pin order is written for it, and a turned block would run its met5
 straps upright, across your own. Put the origin on a multiple of 0.46 um in x and 2.72 um in
 y. The block's pins then sit on your routing tracks, if your tracks start at the chip origin
 with the offsets that the block uses (met2 at x = 0.23 + 0.46k, met3 at y = 0.34 + 0.68k). The
@@ -251,7 +255,7 @@ The sign-off's static IR drop analysis gives the block's own share of the limit.
      - 1.07 mV
      - 0.059%
      - 2.0%
-     - T1 (1500.75, 1634.23)
+     - T0 (755.55, 1634.23)
    * - ``VGND``
      - 0.981 mV
      - 0.055%
@@ -262,7 +266,7 @@ These figures are estimates, and they rest on what the analysis assumes:
 
 - every met5 pin shape (74 of ``VPWR``, 68 of ``VGND``) is held at the ideal supply along
   its whole length,
-- the power is that of the bench's sustained workload at tt_025C_1v80 and 1.80 V, 133.6 mW,
+- the power is that of the bench's sustained workload at tt_025C_1v80 and 1.80 V, 133.2 mW,
   in which each SRAM counts at its typical Liberty power plus the specification's 8 mW.
 
 The specification's limit of 3% per rail covers the chip and the block together, because
@@ -298,49 +302,51 @@ load is that buffer's input (7.5 fF) and a few um of wire.
      - 50 ns
      - 86 registers
 
-The two clocks are asynchronous. Every crossing between them is bounded by a maximum delay of
-one ``core_clk`` period in the SDC, so you need no relation between them.
+The two clocks are asynchronous. In both modes the SDC bounds every crossing between them by a
+maximum delay of 12.5 ns (one functional ``core_clk`` period) and checks no hold across them, so
+you need no relation between them.
 
 The insertion delay and the skew at the port registers were measured by ``make clock-report``
-on the finished layout of the fifth sign-off. It runs ``scripts/clock_report.tcl`` once for
-each corner, extracts the routed wires with the kit's rules for that corner, reads the SDC
-with the tree built and writes ``build/reports/clock_CORNER.txt``. Latency counts from the
-clock pin, driven by the SDC's driving cell (``buf_4``), to the clock pin of the sink. The
-port registers of an interface are those that capture from its inputs or launch its outputs.
-The offset is their largest distance from the mean of the clock's registers. These are its
-lines at ss_100C_1v60::
+on the finished layout of the sign-off of commit 01e8ce8. It runs ``scripts/clock_report.tcl``
+once for each corner, extracts the routed wires with the kit's rules for that corner, reads the
+SDC with the tree built and writes ``build/reports/clock_CORNER.txt``. Latency counts from the
+clock pin, driven by the SDC's driving cell (``buf_4``), to the clock pin of the sink. The port
+registers of an interface are those that capture from its inputs or launch its outputs. The
+offset is their largest distance from the mean of the clock's registers. These are its lines at
+ss_100C_1v60::
 
     clock      sinks                               count      min    mean     max
-    core_clk   registers                            9537    3.234   3.683   4.173
-    core_clk   clock gates (CLK)                     216    2.552   2.882   3.231
-    core_clk   SRAM clock pins                        14    3.284   3.576   3.860
-    apb_clk    registers                              86    1.031   1.049   1.072
+    core_clk   registers                            9537    3.275   3.759   4.377
+    core_clk   clock gates (CLK)                     216    2.681   3.009   3.371
+    core_clk   SRAM clock pins                        14    3.266   3.579   3.896
+    apb_clk    registers                              86    1.102   1.150   1.413
 
     interface  clock       count      min    mean     max    offset
-    header     core_clk      148    3.291   3.498   3.853     0.393
-    trigger    core_clk        4    3.471   3.486   3.499     0.212
-    fifo_read  core_clk      152    3.440   3.468   3.660     0.243
-    apb        apb_clk        79    1.031   1.049   1.072     0.023
+    header     core_clk      148    3.394   3.527   3.853     0.365
+    trigger    core_clk        4    3.442   3.442   3.444     0.318
+    fifo_read  core_clk      152    3.383   3.459   3.679     0.376
+    apb        apb_clk        79    1.102   1.153   1.413     0.263
 
 and at ff_n40C_1v95::
 
     clock      sinks                               count      min    mean     max
-    core_clk   registers                            9537    1.210   1.356   1.513
-    core_clk   clock gates (CLK)                     216    0.938   1.058   1.180
-    core_clk   SRAM clock pins                        14    1.223   1.330   1.430
-    apb_clk    registers                              86    0.400   0.408   0.419
+    core_clk   registers                            9537    1.229   1.384   1.587
+    core_clk   clock gates (CLK)                     216    0.984   1.105   1.234
+    core_clk   SRAM clock pins                        14    1.221   1.333   1.441
+    apb_clk    registers                              86    0.423   0.443   0.540
 
     interface  clock       count      min    mean     max    offset
-    header     core_clk      148    1.231   1.311   1.426     0.125
-    trigger    core_clk        4    1.307   1.310   1.312     0.049
-    fifo_read  core_clk      152    1.291   1.302   1.362     0.065
-    apb        apb_clk        79    0.400   0.408   0.419     0.011
+    header     core_clk      148    1.276   1.323   1.425     0.107
+    trigger    core_clk        4    1.294   1.295   1.295     0.089
+    fifo_read  core_clk      152    1.265   1.300   1.368     0.119
+    apb        apb_clk        79    0.423   0.444   0.540     0.096
 
-The sign-off of the same layout gives the same mean latencies and port offsets, and a worst
-clock slew at the sinks of 96 ps at tt_025C_1v80. Balance your clock tree to the mean
-register latency of each clock (``core_clk``: 3.683 ns at ss_100C_1v60, 1.356 ns at
-ff_n40C_1v95). The port budgets below count from that mean, so a difference between your
-tree and the block's latency at a corner comes off the slack of the header and FIFO ports.
+The sign-off of the same layout gives the same mean latencies and the same offsets at these
+interfaces, and a worst clock slew at the sinks of 104 ps at tt_025C_1v80. It also counts the
+registers at the scan ports, which the clock report leaves out (section Scan). Balance your
+clock tree to the mean register latency of each clock (``core_clk``: 3.759 ns at ss_100C_1v60,
+1.384 ns at ff_n40C_1v95). The port budgets below count from that mean, so a difference between
+your tree and the block's latency at a corner comes off the slack of the header and FIFO ports.
 
 Clock gates and scan controls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,9 +365,12 @@ Interface timing
 The SDC (``constraints/trigger_engine.sdc``) gives each interface the part of the cycle that
 lies outside the block, counted from the mean clock arrival at the block's registers. Inputs
 are driven by a ``buf_4`` and outputs see the load given in the table. The slack is what the
-block leaves in that budget. It comes from the clock report above, with 5% OCV derates, 10% on
-the SRAMs' typical-only timing, and the SDC's clock uncertainty (setup 0.4 ns on ``core_clk``,
-0.75 ns on ``apb_clk``, hold 50 ps).
+block leaves in that budget, with 5% OCV derates, 10% on the SRAMs' typical-only timing, and
+the SDC's clock uncertainty (setup 0.4 ns on ``core_clk``, 0.75 ns on ``apb_clk``, hold 50 ps).
+The slack was read from the sign-off's timing of the ``func`` mode at each corner, and the
+clock report gives the same figures. The sign-off keeps only the worst path to each endpoint,
+which for some endpoints of the FIFO read input starts at a register, so the input's hold
+slack at both corners and its setup slack at ff_n40C_1v95 come from the clock report alone.
 
 .. list-table::
    :header-rows: 1
@@ -378,54 +387,55 @@ the SRAMs' typical-only timing, and the SDC's clock uncertainty (setup 0.4 ns on
      - ``core_clk``
      - input 5.6 ns (0 ns)
      - 10 fF
-     - 3.170 ns
-     - 0.777 ns
-     - 5.370 ns
-     - 0.214 ns
+     - 3.026 ns
+     - 0.766 ns
+     - 5.299 ns
+     - 0.202 ns
    * - Triggers out
      - ``core_clk``
      - output 6.8 ns (0 ns)
      - 20 fF
-     - 3.861 ns
-     - 0.975 ns
-     - 4.819 ns
-     - 0.320 ns
+     - 4.057 ns
+     - 0.891 ns
+     - 4.888 ns
+     - 0.287 ns
    * - FIFO read in
      - ``core_clk``
      - input 5.0 ns (0 ns)
      - 20 fF
-     - 0.033 ns
-     - 1.024 ns
-     - 4.702 ns
-     - 0.284 ns
+     - 0.888 ns
+     - 1.894 ns
+     - 4.981 ns
+     - 0.577 ns
    * - FIFO read out
      - ``core_clk``
      - output 6.2 ns (0 ns)
      - 20 fF
-     - 4.742 ns
-     - 0.615 ns
-     - 5.506 ns
-     - 0.187 ns
+     - 4.922 ns
+     - 0.520 ns
+     - 5.572 ns
+     - 0.151 ns
    * - APB in
      - ``apb_clk``
      - input 10.0 ns (0 ns)
      - 20 fF
-     - 10.405 ns
-     - 0.471 ns
-     - 12.992 ns
-     - 0.107 ns
+     - 9.981 ns
+     - 0.448 ns
+     - 12.856 ns
+     - 0.103 ns
    * - APB out
      - ``apb_clk``
      - output 10.0 ns (0 ns)
      - 20 fF
-     - 11.447 ns
-     - 0.870 ns
-     - 13.326 ns
-     - 0.257 ns
+     - 11.656 ns
+     - 0.895 ns
+     - 13.390 ns
+     - 0.263 ns
 
-The FIFO read input leaves only 0.033 ns at the slow corner. ``fifo_rd_en`` must arrive
-within 5.0 ns of the mean ``core_clk`` edge at the block's registers. Every other interface
-can absorb a few hundred ps of clock mismatch at both corners. The minimum budgets of 0 ns mean
+The FIFO read input has the least setup margin, 0.888 ns at the slow corner, so ``fifo_rd_en``
+must arrive within 5.0 ns of the mean ``core_clk`` edge at the block's registers. Every
+interface can absorb at least 0.1 ns of clock mismatch at both corners, and the least is the
+hold slack of the APB inputs at ff_n40C_1v95 (0.103 ns). The minimum budgets of 0 ns mean
 that an input may change at the clock edge itself, and the hold slack says how much earlier
 it may change.
 
@@ -518,10 +528,20 @@ to ``build/flow/scan_chains.txt``. A full load takes 1,363 shift cycles.
      - held high and steady while shifting, since ``scan_mode`` passes them straight to
        the logic
 
-The ``shift`` mode was signed off at every corner, and a shift through all eight chains of
-the routed netlist passed in simulation. Capture with ``scan_en`` at 0 and ``scan_mode`` at 1
-is not a signed-off mode, and no test patterns are delivered. Scan shift writes the SRAMs at
-random, so apply ``core_rst_n`` after a test to run the clear walk before functional use.
+The ``shift`` mode met setup and hold at every corner in the sign-off, and a shift through all
+eight chains of the routed netlist passed in simulation. Capture with ``scan_en`` at 0 and
+``scan_mode`` at 1 is not timed by the sign-off, and no test patterns are delivered. Scan shift
+writes the SRAMs at random, so apply ``core_rst_n`` after a test to run the clear walk before
+functional use.
+
+In ``func`` the scan ports keep half of their clock's period outside the block, and the
+sign-off holds the registers at them to the same 0.5 ns bound as the other port registers.
+The last flop of chain 2 and the first flop of chain 3 are configuration registers behind a
+clock gate, and they are clocked 0.602 ns after the mean ``core_clk`` arrival at ss_100C_1v60
+(0.316 ns at tt_025C_1v80, 0.196 ns at ff_n40C_1v95). Their paths meet timing, with 2.110 ns
+of setup slack to ``scan_out[2]`` at the slow corner, but the sign-off's clock check fails on
+them. If your chip times the scan ports in ``func``, allow for that offset at ``scan_out[2]``
+and ``scan_in[3]``.
 
 Not covered by the block's sign-off
 -----------------------------------
@@ -545,8 +565,9 @@ The chip's sign-off must cover the following.
 Hand-off views
 --------------
 
-``make views`` writes the views of the finished layout into ``build/views``. Take them from a
-build of the signed-off commit.
+``make views`` writes the views of the finished layout into ``build/views``. The LEF, the
+timing model, the SDC and the pin order name in their first lines the commit of the layout
+that they were built from.
 
 .. list-table::
    :header-rows: 1
@@ -560,10 +581,13 @@ build of the signed-off commit.
    * - Liberty, slow corner
      - a timing model of the ``func`` mode at ss_100C_1v60
    * - Netlist
-     - the routed netlist, for your LVS and gate-level simulation
+     - the routed netlist with fill and taps, for gate-level simulation and flat timing. It
+       has no supply pins, so your LVS netlist must join the cells' ``VPWR`` and ``VGND`` to
+       the block's supplies.
    * - SPEF, ss and ff
      - the block's extracted parasitics for flat timing at the slow and fast corners
    * - SDC, one for each mode
      - the block's own constraints for ``func`` and ``shift``
    * - Pin order table
-     - the header pin order above
+     - every port with its direction, side, layer and pin centre, clockwise around the L, so
+       that the header pins follow the order above

@@ -251,8 +251,9 @@ met5 strap of their net that crosses them, which is why every macro stands unrot
 below.
 
 **Current.** The specification counts each SRAM as 8 mW. The standard cells take the rest of
-the sign-off's power figure of the sustained workload (133.6 mW at tt_025C_1v80, fifth
-sign-off, of which 84.5 mW is the SRAMs at their Liberty power plus 8 mW each).
+the sign-off's power figure of the sustained workload (133.2 mW at tt_025C_1v80, of which
+84.5 mW is the SRAMs at their Liberty power plus 8 mW each, in the uninterrupted sign-off of
+commit 01e8ce8, run record signoff_sixth.rst).
 
 .. list-table::
    :header-rows: 1
@@ -261,17 +262,17 @@ sign-off, of which 84.5 mW is the SRAMs at their Liberty power plus 8 mW each).
      - Power
      - Current at 1.80 V
    * - Standard cells and clock trees
-     - 49.1 mW
-     - 27.3 mA
+     - 48.7 mW
+     - 27.1 mA
    * - Seven SRAMs at 8 mW
      - 56.0 mW
      - 31.1 mA (4.4 mA each)
    * - Total
-     - 105.1 mW
-     - 58.4 mA per rail
+     - 104.7 mW
+     - 58.2 mA per rail
 
 The rows cover the L core less the macros, 5.195 - 1.804 = 3.39 mm2, so the cells draw
-14.5 mW/mm2 on average. The estimates below take four times that (58 mW/mm2) for the
+14.4 mW/mm2 on average. The estimates below take four times that (58 mW/mm2) for the
 densest logic.
 
 **IR budget.** The specification allows 3% per rail (54 mV at 1.80 V) for the chip and the
@@ -326,8 +327,8 @@ with the SRAMs' current shared among the 15 straps of each net that cross a macr
      - 53 mV (2.97%)
    * - Bottom leg, above the macros
      - 3,744 um, 66.7 ohm
-     - 0.10 mm2 x 14.5 mW/mm2 = 1.5 mW, 0.8 mA
-     - 6.8 mV (0.38%)
+     - 0.10 mm2 x 14.4 mW/mm2 = 1.4 mW, 0.8 mA
+     - 6.7 mV (0.37%)
      - 27 mV (1.5%)
    * - Left leg, across T0 and T1
      - 1,871 um, 33.3 ohm
@@ -357,15 +358,15 @@ budget.
 - The met4 pitch of 27.14 um (59 sites) brings a met5 strap of the same net to each met4
   strap every 27.2 um. A 1.6 um strap with its spacing blocks three of the 0.92 um met4
   tracks, so the pair takes 6 of 29.5 tracks, 20% of met4 in the cell areas. met4 is the
-  least loaded signal layer (352 mm of the 3,293 mm of signal wire after routing, fifth
-  sign-off), and the layout routed with no violation.
+  least loaded signal layer (349 mm of the 3,309 mm of signal wire after routing, sign-off of
+  commit 01e8ce8), and the layout routed with no violation.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Budget or limit
-     - Fifth sign-off
+     - Sign-off of 01e8ce8
    * - Static IR drop, ``VPWR``
      - 0.5% of the block, 3% in all
      - 0.059% (1.07 mV), an estimate
@@ -431,7 +432,8 @@ latency, and the port budgets count from it.
 
 **Skew.** The port budgets count from the mean clock arrival at the registers, so a port
 register that is clocked away from the mean gains or loses the difference. The specification's
-sign-off holds port registers within 0.5 ns of the mean in a block with macros. The same
+sign-off holds port registers within 0.5 ns of the mean in a block with macros, or within 3%
+of the period where that is larger (0.75 ns on ``apb_clk``). The same
 bound is the target for the SRAM clock pins, since every path of a macro starts or ends at
 registers of the tree around it. Sign-off limits the clock slew at every sink to 150 ps at
 tt_025C_1v80, and the tree stage splits every clock net whose sinks see more than 150 ps at
@@ -447,36 +449,50 @@ repair covers it.
      - ff_n40C_1v95
    * - ``core_clk`` register latency, mean (min to max)
      - at most 4.0 ns at ss_100C_1v60
-     - 3.683 ns (3.234 to 4.173)
-     - 1.356 ns (1.210 to 1.513)
-   * - ``core_clk`` port registers, largest offset from the mean
+     - 3.759 ns (3.275 to 4.377)
+     - 1.384 ns (1.229 to 1.587)
+   * - ``core_clk`` port registers of the functional ports, largest offset from the mean
      - 0.5 ns
-     - 0.393 ns (header)
-     - 0.125 ns (header)
+     - 0.376 ns (FIFO read)
+     - 0.119 ns (FIFO read)
+   * - ``core_clk`` port registers of the scan ports, largest offset from the mean
+     - 0.5 ns
+     - 0.602 ns (end of chain 2, start of chain 3)
+     - 0.196 ns
    * - SRAM clock pins against the register mean
      - within 0.5 ns
-     - -0.399 to +0.177 ns
-     - -0.133 to +0.074 ns
+     - -0.493 to +0.137 ns
+     - -0.163 to +0.057 ns
    * - Clock gates, mean latency at CLK
      -
-     - 2.882 ns
-     - 1.058 ns
+     - 3.009 ns
+     - 1.105 ns
    * - ``apb_clk`` register latency, mean (min to max)
      -
-     - 1.049 ns (1.031 to 1.072)
-     - 0.408 ns (0.400 to 0.419)
+     - 1.150 ns (1.102 to 1.413)
+     - 0.443 ns (0.423 to 0.540)
    * - ``apb_clk`` port registers, largest offset from the mean
-     - 0.5 ns
-     - 0.023 ns
-     - 0.011 ns
+     - 0.75 ns
+     - 0.263 ns
+     - 0.096 ns
    * - Worst clock slew at a sink
      - 150 ps at tt_025C_1v80
-     - 96 ps at tt_025C_1v80 (sign-off)
+     - 104 ps at tt_025C_1v80 (sign-off)
      -
 
-The latencies come from ``make clock-report`` on the layout of the fifth sign-off, which
-extracts each corner with the kit's rules and equals the sign-off's own figures. Paths
-through the SRAMs rest on their typical-only timing views, so the SRAM pin latencies are
+The latencies come from ``make clock-report`` on the layout of the uninterrupted sign-off of
+commit 01e8ce8 (run record signoff_sixth.rst), which extracts each corner with the kit's rules
+and gives the sign-off's own mean latencies. The clock report covers the functional
+interfaces only, and the offsets of the scan ports were read from the sign-off's clock
+arrivals at the ends of the chains in ``func``. The last flop of chain 2 and the first flop of
+chain 3 (``g_condition[6].u_condition.address_high_0[20]`` and ``[21]``) are configuration
+registers behind a clock gate, which the stitching by location placed at the ends of the
+chains. Both are clocked 0.602 ns after the register mean at ss_100C_1v60, so the scan ports
+miss the 0.5 ns bound, and the sign-off's clock check fails on them. They are the only port
+registers over it, and their paths still meet timing (2.110 ns of setup slack to
+``scan_out[2]`` at ss_100C_1v60).
+
+Paths through the SRAMs rest on their typical-only timing views, so the SRAM pin latencies are
 exact but the slack of those paths is an estimate. The slew at the slow corner after routing
 was not measured.
 
