@@ -228,3 +228,13 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 2,486,129
      - worst_paths.rst, eco_incremental_route.rst
+   * - first uninterrupted make signoff, APB pins as before
+     - 01e8ce8
+     - sign-off (FAIL: scan port skew, record)
+     - +0.190
+     - 0.000
+     - +0.050 (ff)
+     - 0
+     - 0
+     - 2,481,990
+     - signoff_sixth.rst
