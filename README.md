@@ -11,32 +11,40 @@ outline.
 
 ![Routed trigger engine](runs/layout.png)
 
-The design is **signed off**: `make signoff` at commit 5ad32d3 ended with
-`SIGNOFF PASS trigger_engine: 29 passed` (not applicable: frozen, rebuilt, levels, faults,
-record) and all five of the project's own checks passed. Nothing stands in
-`signoff/pending`. The table gives each target of the specification against that run
-(run record runs/signoff_fifth.rst) unless another run is named.
+The design is **not signed off at the current commit**. The fifth sign-off (commit 5ad32d3)
+ended in SIGNOFF PASS, but its build was put together from restarted runs. The first
+uninterrupted `make signoff`, at commit 01e8ce8, ended in `SIGNOFF FAIL trigger_engine: 29
+passed; failed: clocks, record`: two registers at the ends of scan chains sat behind a clock
+gate and arrived 0.60 ns from the mean clock arrival at the scan ports (limit 0.5 ns), and
+the count of endpoints under timing exceptions moved from the record. Commit c061ea4 keeps
+gated registers off the chain ends, and the next uninterrupted run is the work that follows
+(section What is closed and what is open). The table gives each target of the specification
+against that first uninterrupted run (run record runs/signoff_sixth.rst) unless another run is
+named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Header rate, sustained workload | 100% (80 M headers/s) | 100% | sign-off `bench`, run `workload` |
 | Trigger latency | fixed, at most 10 cycles | 8 cycles in every run, spread 0 | sign-off `bench`, all 12 runs |
-| Cells | about 36,000 (limit 72,000) | 36,907 after synthesis; 49,427 placed with scan, clock trees, buffers and repair, without taps and fill | flow `1_synth`, `12_eco` |
-| Setup, `func`, ss_100C_1v60, 12.5 ns, 5% OCV, 0.4 ns uncertainty | 0 or more | +0.033 ns | sign-off `slack` |
-| Setup, `shift`, ss_100C_1v60 | 0 or more | +0.048 ns | sign-off `slack` |
-| Setup at tt_025C_1v80 and ff_n40C_1v95, both modes | 0 or more | +1.197 ns and +1.672 ns (`shift`), +3.350 ns and +4.234 ns (`func`) | sign-off `slack` |
-| Hold, both modes, 50 ps uncertainty | 0 or more | +0.055 ns (ff_n40C_1v95), +0.098 ns (tt), +0.244 ns (ss) | sign-off `slack` |
-| Port budgets: header in 5.6 ns, trigger out 6.8 ns, FIFO in 5.0 and out 6.2 ns, APB 10 ns | met | met, skew at the port registers 0.39 ns | sign-off `sdc`, `slack`, `clocks` |
-| Clock slew at the sinks | 150 ps at tt_025C_1v80 | 96 ps | sign-off `clocks` |
+| Cells | about 36,000 (limit 72,000) | 36,916 after synthesis; 49,158 placed with scan, clock trees, buffers and repair, without taps and fill | sign-off `size`, `placement` |
+| Outline | bounding box at most 7,085,700 um2 (3,764.48 by 1,882.24 um) | 7,085,655 um2 | sign-off `goals` |
+| Setup, `func`, ss_100C_1v60, 12.5 ns, 5% OCV, 0.4 ns uncertainty | 0 or more | +0.888 ns | sign-off `slack` |
+| Setup, `shift`, ss_100C_1v60 | 0 or more | +0.190 ns | sign-off `slack` |
+| Setup at tt_025C_1v80 and ff_n40C_1v95, both modes | 0 or more | +1.264 ns and +1.705 ns (`shift`), +3.548 ns and +4.225 ns (`func`) | sign-off `slack` |
+| Hold, both modes, 50 ps uncertainty | 0 or more | +0.050 ns (ff_n40C_1v95), +0.078 ns (tt), +0.215 ns (ss) | sign-off `slack` |
+| Port budgets: header in 5.6 ns, trigger out 6.8 ns, FIFO in 5.0 and out 6.2 ns, APB 10 ns | met | met | sign-off `sdc`, `slack` |
+| Skew at the port registers, `core_clk` | 0.5 ns | **0.60 ns at the scan ports at ss_100C_1v60, fails**; 0.32 ns at tt, 0.20 ns at ff | sign-off `clocks` |
+| Clock slew at the sinks | 150 ps at tt_025C_1v80 | 104 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical` |
 | Static IR drop, each SRAM at 8 mW | 3% per rail | 0.059% (1.07 mV), an estimate | sign-off `ir` |
-| Power, workload | | 133.6 mW, of which 84.5 mW in the SRAMs, an estimate | sign-off `power` |
+| Power, workload | | 133.2 mW, of which 84.5 mW in the SRAMs, an estimate | sign-off `power` |
 | DRC, LVS | clean | 0 violations; LVS matches | sign-off `drc`, `lvs` |
 | Routing, antennas, power grid | met1 to met4 for signals, met5 for power, clean | clean | sign-off `routing`, `antenna`, `grid` |
-| Approved list in the routed netlist, fill and taps included | 0 instances outside | 0 of 408,148 instances, drive 12 and 16 on clock nets only | project check |
-| Utilization of the L core | 45% at RTL freeze | 45.5% placed, 47.9% routed | floorplan check |
+| Approved list in the routed netlist, fill and taps included | 0 instances outside | 0 of 407,974 instances, drive 12 and 16 on clock nets only | project check |
+| Utilization of the L core | 45% at RTL freeze | 47.8% routed | floorplan check |
 | Scan | 8 chains, shifted | 8 chains, 9,619 flops, shift passes | project check |
 | Four-state reset | no control output unknown after reset | passes | project check |
+| Planted faults | each caught | 12 of 12 | sign-off `faults` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off `mutants` |
 
@@ -52,7 +60,7 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: model tests, fault tests of the project's own checks, sign-off of sources (lock, design, bench, goals, coverage, mutants), the flow through placement with its checks, and the early sign-off; ends with a line of counts |
+| `make check` | the test command: model tests, fault tests of the project's own checks, sign-off of sources (lock, design, bench, coverage, mutants), the inside testbench and the valid-term proof with their fault tests, the flow through placement with its checks, the goals on the placed outline, and the early sign-off; ends with a line of counts |
 | `make place` | synthesis, floorplan, macros, pins, taps, grid, scan, placement |
 | `make gds` | every stage to the GDS: clock trees, global and detailed routing, the timing ECO on the routed layout, fill |
 | `make signoff` | `make gds` and `make views`, then `signoff run signoff/trigger_engine.toml` with every group, then the project's own checks on the routed layout and the views; ends with a line of counts |
@@ -60,13 +68,18 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 | `make views` | the hand-off views in `build/views/` (section Hand-off views) |
 | `make check-views` | the hand-off views against each other, the RTL top and the routed layout |
 | `make clock-report` | clock latency at the registers, gates and SRAM pins, port register skew and interface slack of the finished layout, one corner a session, in `build/reports/clock_CORNER.txt` |
+| `make inside-bench` | the sign-off bench's runs, plus the counter wrap (`+test=wrap`) and count (`+test=counts`) runs, inside a testbench that binds SRAM collision monitors to all seven macros |
+| `make valid-term-proof` | SBY proof that the counter pulses' valid term is redundant while `scan_mode` is 0 |
 | `make picture` | the layout picture above, from the GDS |
 | `make model` | the protocol models (needs the Debian package `rumur`; outside CI) |
 
 Each stage saves a database in `build/flow/` and reruns only when the content of its inputs
 changes. Make `build/` a link to a folder outside the checkout to keep results between
-checkouts. A whole `make signoff` takes about three hours on 15 cores, most of it in the
-detailed routing (twice, since the ECO routes again) and the sign-off's DRC.
+checkouts. A whole `make signoff` takes about two hours on 15 cores: 37 minutes of global
+routing and repair, 25 of detailed routing, 9 of the ECO, which routes only the nets that its
+repair changed (run record runs/eco_incremental_route.rst), and 30 of the sign-off command,
+half of it the DRC. `scripts/worst_paths.tcl` lists the worst paths of a mode and corner with
+the places of their ends (run record runs/worst_paths.rst).
 
 The project's own checks in `make signoff` cover what the command does not measure:
 
@@ -75,7 +88,7 @@ The project's own checks in `make signoff` cover what the command does not measu
 | approved cells | every instance of the routed netlist, fill and taps included, is on the approved list, and drive 12 and 16 sit only on clock nets | `make test-cells` (a forbidden cell) |
 | floorplan | the L outline, utilization of the L core (45% with 3 points either way), macro orientation and channels, pin sides and order, routing layers, scan chains | `make test-floorplan` (bad DEF and settings) |
 | scan shift | a shift through all eight chains of the routed netlist in Icarus | `make test-scan-sim` (a broken chain) |
-| four-state reset | no control output is unknown after reset, in Icarus | `make test-reset-x-sim` (a missing reset) |
+| four-state reset | no control output is unknown after reset, and every register reads its reset value after power-up and after a core reset alone, in Icarus | `make test-reset-x-sim` (a missing reset) |
 | hand-off views | the same ports, directions and widths in the RTL top, netlist, LEF, Liberty model, SPEF and pin order; the OVERLAP shape equal to the L, obstructions inside the L only, pins on their edges and equal to the layout's; setup and hold or clock to output against the right clock on every port with a budget; SDC that stands alone; each view read back in OpenROAD or OpenSTA | `make test-check-views` (14 damaged views, an undeclared unread input) |
 
 The SDC sets no slew limit on clock paths (`set_max_transition -clock_path`), so no clock-pin
@@ -123,6 +136,17 @@ Port delays count from a register clock pin that carries the mean clock arrival,
 meant for the block's netlist and SPEF, not for a chip that times the block by its Liberty
 model.
 
+## Release
+
+Release 1.0 is not made. It needs an uninterrupted `make signoff` that passes, its views
+committed under `views/` with `[[rebuilt]]` back in `signoff/trigger_engine.toml`, and then
+`signoff run signoff/trigger_engine.toml --release` on that build, which must end in SIGNOFF
+PASS with nothing open. `make views` writes the release's views into `build/views/`: the GDS,
+the abstract LEF, the slow-corner timing model, the routed netlist, SPEF at ss_100C_1v60 and
+ff_n40C_1v95, the SDC of `func` and of `shift`, and the pin order (section Hand-off views).
+The views committed now come from the layout of commit 01e8ce8, whose sign-off failed on the
+scan ports' skew, so they are not a release.
+
 ## Where things are
 
 | Folder | Contents |
@@ -152,41 +176,61 @@ landing. The outline that 45% utilization gave is in doc/plan.rst, section Sizes
 ## What is closed and what is open
 
 Closed: the specification and the design reviews, the protocol models (`make model`), the
-reference model and its cases, every unit at full size, the testbench with its twelve runs,
-the approved cell list, the constraints for both modes, the flow from synthesis to the GDS
-with the timing ECO, and the full sign-off in `func` and `shift` at three corners. CI
-(`make check`) passes all 12 checks in about 13 minutes on a clean clone.
+reference model and its cases, every unit at full size, the testbench with its twelve runs
+and the inside testbench around it, the approved cell list, the constraints for both modes,
+the flow from synthesis to the GDS with an incremental timing ECO, the hand-off views and
+their check, the integration notes, and twelve planted faults that the sign-off judges. CI
+(`make check`) passed all 17 checks in 17 minutes on a clean clone of commit 01e8ce8.
 
-How the signed-off run was made: `make signoff` was started from a clean checkout of the
-frozen RTL (commit ff66263) with `build/` empty. It ran every stage through detailed routing.
-The ECO stage was then changed three times (commits c6761e0, c2c7c3e and 5ad32d3), and each
-time `make signoff` was started again in the same checkout after a pull. The content hashes
-kept synthesis through detailed routing, so the final invocation at 5ad32d3 ran the ECO,
-fill, the GDS, the sign-off command and the project's checks. No uninterrupted run of the
-final commit has been made yet. The earlier misses and their fixes are in runs/.
+Sign-off runs, in order (run table runs/runs.rst):
+
+| Run | Commit | Verdict | Record |
+|---|---|---|---|
+| fifth, assembled from restarted runs | 5ad32d3 | SIGNOFF PASS, 29 passed; faults, record and rebuilt not judged | runs/signoff_fifth.rst |
+| trial of the FIFO placement and the incremental ECO, partly restarted | 9c4f97a | SIGNOFF PASS, 29 passed; faults, record and rebuilt not judged | runs/worst_paths.rst |
+| sixth, the first uninterrupted `make signoff` | 01e8ce8 | SIGNOFF FAIL: clocks (scan port skew 0.60 ns), record (excepted endpoints); faults 12 of 12 and the outline goal pass; the project's checks pass | runs/signoff_sixth.rst |
+
+The fifth sign-off's build was made by starting `make signoff` again in one checkout after
+each of three ECO-stage fixes, with the content hashes keeping the earlier stages. The sixth
+ran once from an empty build without any change or restart. Its two misses are diagnosed in
+its run record. The fix of the first is commit c061ea4. The second needs only a renewed
+`runs/signoff.csv` from a `--record` run on the next uninterrupted build, after which the
+sign-off command runs again on that build.
+
+The release (section Release) is not made, since no uninterrupted run has passed.
 
 Open and weak points:
 
-- The hand-off views and their check were added after the signed-off run. They were built
-  from its layout (commit 5ad32d3) and `make check-views` passed on them, but no whole
-  `make signoff` has run them yet. The committed views must be built again from the final
-  layout.
+- No uninterrupted `make signoff` has passed. The next one is of commit 20cd26c or later.
+- The committed views were built from the layout of 01e8ce8. `[[rebuilt]]` is out of the
+  configuration until they are built again from the layout of a passing uninterrupted run.
 - The timing model covers the slow corner in `func` only, and its setup and hold values do
   not follow the input slew. The LEF carries no antenna data, and whether a placer uses its
-  OVERLAP shape to put cells in the notch has not been tried. The check does not read the
-  GDS, which the sign-off's DRC and LVS judge. The integration notes are in doc/integration.rst.
-- The ECO routes every signal net again from its guides when the repair changes anything,
-  since the router stopped on the kept wires (DRT-1010). That doubles the routing time.
-- Setup slack at the slow corner is thin. In `func` the worst path runs from the
-  `fifo_rd_en` input, after its 5.0 ns budget, to the FIFO's read pointer (+0.033 ns). In
-  `shift` it runs from `apb_rst_n` through the reset bypass to `apb_pready` (+0.048 ns).
+  OVERLAP shape to put cells in the notch has not been tried. The view check does not read
+  the GDS, which the sign-off's DRC and LVS judge.
+- Setup slack in `shift` is the smallest: +0.190 ns from `apb_rst_n` through the reset
+  bypass to `apb_pready`. Moving the APB handshake pins beside `apb_rst_n` raised it to
+  +0.533 ns in the trial but spread the `apb_clk` tree (clock slew 139.7 ps against 150), so
+  the pin order was kept (run record runs/worst_paths.rst).
+- Global routing with its repair takes 37 minutes, the longest stage. Its cause has not been
+  read.
 - The outline is fixed at 1,882.24 um of height, two rows short of 45% for the final
   netlist (doc/plan.rst, Sizes).
-- The sign-off's DRC does not check density.
-- At other mutant draws the bench leaves two survivors: a redundant valid term, and bit 20
-  of a condition's qualified count, which no short run reaches.
-- The bench logs carry the SRAM model's same-address warnings on the tag macros, which
-  would hide an unintended collision on another macro (design review R4-2).
+- The sign-off's DRC does not check density, and the SRAM insides are black boxes to DRC and
+  LVS (doc/integration.rst).
+- Mutants at other draws: the redundant valid term of four counter pulses (draw 9) is
+  equivalent while `scan_mode` is 0, proved by `make valid-term-proof`, and stays a survivor.
+  Bit 20 of a qualified count (draws 2 and 3) needs 2^20 events, longer than the mutant runs
+  allow; only the inside testbench's `counts` run catches it. Draw 4 leaves three survivors
+  within the bar (a configuration gate's clock inverted, bit 1 of the scanner's previous
+  coarse time, the reset of the APB request synchronizer).
+- The specification does not say whether a `LEVEL_n_WINDOW` written while a level waits for B
+  applies to the open window. The RTL keeps the length taken at A, and the bench model reads
+  the current register, so no test writes it then.
+- The kit's SRAM model prints its same-address warning for every defined same-edge access on
+  the tag macros, with no switch to silence it. The inside testbench's monitors count each
+  such access as defined and fail any undefined one on all seven macros (design review R4-2).
 - The scan bypass of the reset synchronizers is exercised only by the scan shift
-  simulation, and the 2^40 wrap of the scanner's time (design review DR-8) by model tests
-  only.
+  simulation.
+- The project's clock report (`make clock-report`) leaves out the scan ports, where the
+  sixth sign-off failed.
