@@ -162,7 +162,7 @@ The read pointer paths left the ten worst, and the worst ``func`` path now ends 
 register by the pins. In the layout of the sixth sign-off (commit 01e8ce8, which keeps this
 placement), the 22 read control flops sit at x = 1,845 to 1,873 um and y = 65 to 98 um: at the
 left end of the pin field, right of F1's read address pins (x = 1,732 to 1,814 um) and
-30 um above ``fifo_rd_en``. That run's ``func`` setup slack at ss_100C_1v60 was +0.888 ns,
+65 to 98 um above ``fifo_rd_en``. That run's ``func`` setup slack at ss_100C_1v60 was +0.888 ns,
 ``fifo_rd_en`` to ``fifo_rd_data[1]`` (run record signoff_sixth.rst).
 
 The same trial also started the left-edge pin list with ``apb_clk``, ``apb_rst_n``,
