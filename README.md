@@ -180,7 +180,7 @@ reference model and its cases, every unit at full size, the testbench with its t
 and the inside testbench around it, the approved cell list, the constraints for both modes,
 the flow from synthesis to the GDS with an incremental timing ECO, the hand-off views and
 their check, the integration notes, and twelve planted faults that the sign-off judges. CI
-(`make check`) passed all 17 checks in 17 minutes on a clean clone of commit 01e8ce8.
+(`make check`) passed all 17 checks in 17 minutes on a clean clone of commit adf1b84.
 
 Sign-off runs, in order (run table runs/runs.rst):
 
@@ -212,8 +212,9 @@ Open and weak points:
   bypass to `apb_pready`. Moving the APB handshake pins beside `apb_rst_n` raised it to
   +0.533 ns in the trial but spread the `apb_clk` tree (clock slew 139.7 ps against 150), so
   the pin order was kept (run record runs/worst_paths.rst).
-- Global routing with its repair takes 37 minutes, the longest stage. Its cause has not been
-  read.
+- Global routing with its repair takes 37 minutes, the longest stage. Most of it is the
+  repair of slew with its 40% margin on the routed parasitics (9,256 slew misses, 8,353 cells
+  resized and 1,966 buffers in the sixth sign-off's run). The margin has not been revisited.
 - The outline is fixed at 1,882.24 um of height, two rows short of 45% for the final
   netlist (doc/plan.rst, Sizes).
 - The sign-off's DRC does not check density, and the SRAM insides are black boxes to DRC and
