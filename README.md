@@ -212,9 +212,10 @@ Open and weak points:
   bypass to `apb_pready`. Moving the APB handshake pins beside `apb_rst_n` raised it to
   +0.533 ns in the trial but spread the `apb_clk` tree (clock slew 139.7 ps against 150), so
   the pin order was kept (run record runs/worst_paths.rst).
-- Global routing with its repair takes 37 minutes, the longest stage. Most of it is the
-  repair of slew with its 40% margin on the routed parasitics (9,256 slew misses, 8,353 cells
-  resized and 1,966 buffers in the sixth sign-off's run). The margin has not been revisited.
+- Global routing with its repair takes 37 minutes, the longest stage. Its log shows a large
+  repair of slew with the 40% margin on the routed parasitics (9,256 slew misses, 8,353 cells
+  resized and 1,966 buffers in the sixth sign-off's run), but the time of each step was not
+  measured, and the margin has not been revisited.
 - The outline is fixed at 1,882.24 um of height, two rows short of 45% for the final
   netlist (doc/plan.rst, Sizes).
 - The sign-off's DRC does not check density, and the SRAM insides are black boxes to DRC and
