@@ -10,6 +10,19 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/$stage.odb"
 gds = "build/flow/trigger_engine.gds"
 
+# Hand-off views committed under views/, held to the ones that make views writes from the finished layout
+[[rebuilt]]
+committed = "views/trigger_engine.lef"
+built = "build/views/trigger_engine.lef"
+
+[[rebuilt]]
+committed = "views/trigger_engine_ss_100C_1v60.lib"
+built = "build/views/trigger_engine_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/trigger_engine_pins.txt"
+built = "build/views/trigger_engine_pins.txt"
+
 # Views that the flow reads: the approved cells and the SRAM layouts with their input gate areas
 [platform]
 lef = ["build/kit/tech.lef", "build/kit/cells.lef"]
