@@ -10,14 +10,14 @@ you need to place, power, clock, time, reset and test the block. What the block 
 ports is in the interface specification (Trigger engine interface), and how it is built is in
 the plan (Trigger engine plan).
 
-Unless a table names another run, every figure here was read from the layout of the
-uninterrupted sign-off of commit 01e8ce8 (run record signoff_sixth.rst). The clock figures come
-from ``make clock-report`` run on that layout. That sign-off ended with SIGNOFF FAIL, so the
-block is not signed off. Its clock check found two registers at the scan ports clocked 0.602 ns
-after the mean clock arrival, over the limit of 0.5 ns (section Scan), and its record check
-found 18,290 endpoints under timing exceptions where 18,322 were recorded. Every other check of
-the command passed, and so did the project's own six checks of that run. A later sign-off
-renews the figures in the tables and the report output, and nothing else.
+The block is released as 1.0 (release commit 2e4ff87). Its layout was built by the
+uninterrupted sign-off of commit 20cd26c, and the release run of the sign-off command on that
+build ended in SIGNOFF PASS (run records signoff_seventh.rst and release_1_0.rst). Unless a
+table names another run, the figures here were read from the layout of the uninterrupted
+sign-off of commit 01e8ce8 (run record signoff_sixth.rst), which differs from the release's
+only in which flops end the scan chains and in the repair around them. The clock figures come
+from ``make clock-report`` run on that layout. The release's own figures are in run record
+signoff_seventh.rst.
 
 Outline and placement
 ---------------------
@@ -535,13 +535,11 @@ writes the SRAMs at random, so apply ``core_rst_n`` after a test to run the clea
 functional use.
 
 In ``func`` the scan ports keep half of their clock's period outside the block, and the
-sign-off holds the registers at them to the same 0.5 ns bound as the other port registers.
-The last flop of chain 2 and the first flop of chain 3 are configuration registers behind a
-clock gate, and they are clocked 0.602 ns after the mean ``core_clk`` arrival at ss_100C_1v60
-(0.316 ns at tt_025C_1v80, 0.196 ns at ff_n40C_1v95). Their paths meet timing, with 2.110 ns
-of setup slack to ``scan_out[2]`` at the slow corner, but the sign-off's clock check fails on
-them. If your chip times the scan ports in ``func``, allow for that offset at ``scan_out[2]``
-and ``scan_in[3]``.
+sign-off holds the registers at them to the same 0.5 ns bound as the other port registers. The
+flow keeps registers behind a clock gate off both ends of every chain, because such a
+register arrives late: in the layout of 01e8ce8 two of them ended chains 2 and 3 and arrived
+0.602 ns after the mean ``core_clk`` arrival at ss_100C_1v60. In the release the largest
+offset at any ``core_clk`` port register is 0.40 ns at ss_100C_1v60.
 
 Not covered by the block's sign-off
 -----------------------------------

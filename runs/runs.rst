@@ -238,3 +238,23 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 2,481,990
      - signoff_sixth.rst
+   * - second uninterrupted make signoff, gated registers off the chain ends
+     - 20cd26c (layout c061ea4)
+     - sign-off (FAIL on the record alone)
+     - +0.192
+     - 0.000
+     - +0.052 (ff)
+     - 0
+     - 0
+     - 2,482,402
+     - signoff_seventh.rst
+   * - release run on that build, record renewed
+     - 2e4ff87
+     - sign-off with release bars (PASS)
+     - +0.192
+     - 0.000
+     - +0.052 (ff)
+     - 0
+     - 0
+     - 2,482,402
+     - release_1_0.rst
