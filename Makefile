@@ -118,19 +118,29 @@ $(FLOW_OUT)/$(TOP).gds: $(FLOW_OUT)/gds.inputs
 	$(RUN) gds --out $(FLOW_OUT) -- $(KLAYOUT) -zz -r flow/scripts/stream.py -rd def_file=$(FLOW_OUT)/13_finish.def \
 		-rd kit_dir=$(KIT_DIR) -rd top=$(TOP) -rd out_file=$@
 
-# Hand-off views: the GDS, the abstract LEF, the slow-corner timing model, the netlist, SPEF of the slow and
-# fast corners, stand-alone SDC of each mode and the pin order. Their headers name the last commit that
-# changed an input of the layout.
+# Hand-off views: the GDS, the abstract LEF with the pins' antenna figures, timing models of both modes
+# at the slow and fast corners, the netlist, SPEF of both corners, stand-alone SDC of each mode and the
+# pin order. Their headers name the last commit that changed an input of the layout.
 VIEWS_DIR := $(BUILD)/views
 LAYOUT_INPUTS := rtl design.json constraints flow/config.mk flow/header_pins.txt flow/lib \
 	$(wildcard flow/scripts/[0-9]_*.tcl flow/scripts/1[0-3]_*.tcl) flow/scripts/stream.py scripts/approved_cells.py \
 	scripts/sram_views.py
 LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_INPUTS))$(if $(shell git status --porcelain -- $(LAYOUT_INPUTS)),+changes)
 export VIEWS_DIR
+MODEL_CORNERS := ss_100C_1v60 ff_n40C_1v95
 views: $(FLOW_OUT)/$(TOP).gds
 	mkdir -p $(VIEWS_DIR)
+	$(RUN) 14_antenna --out $(FLOW_OUT) -- stdbuf -oL -eL $(OPENROAD) -python -no_init -no_splash \
+		-exit flow/scripts/14_antenna.py
 	LAYOUT_COMMIT=$(LAYOUT_COMMIT) $(RUN) 14_views --out $(FLOW_OUT) -- stdbuf -oL -eL $(OPENROAD) -no_init -no_splash \
 		-exit flow/scripts/14_views.tcl
+	for corner in $(MODEL_CORNERS); do \
+		for mode in func shift; do \
+			LAYOUT_COMMIT=$(LAYOUT_COMMIT) CORNER=$$corner SIGNOFF_MODE=$$mode $(RUN) 14_model_$${mode}_$$corner \
+				--out $(FLOW_OUT) -- stdbuf -oL -eL $(OPENROAD) -no_init -no_splash -exit flow/scripts/14_model.tcl \
+				|| exit 1; \
+		done; \
+	done
 	for mode in func shift; do \
 		LAYOUT_COMMIT=$(LAYOUT_COMMIT) SIGNOFF_MODE=$$mode $(RUN) 14_views_sdc_$$mode --out $(FLOW_OUT) -- stdbuf -oL -eL \
 			$(OPENROAD) -no_init -no_splash -exit flow/scripts/14_views_sdc.tcl || exit 1; \

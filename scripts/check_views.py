@@ -17,8 +17,11 @@ from check_floorplan import SIDES, SIGNAL_LAYERS  # noqa: E402
 SUPPLY_LAYER = "met5"
 SPEC_MODE = "func"
 MODES = ["func", "shift"]
-MODEL_CORNER = "ss_100C_1v60"
+SDC_CORNER = "ss_100C_1v60"
 SPEF_CORNERS = ["ss_100C_1v60", "ff_n40C_1v95"]
+MODELS = [(mode, corner) for corner in SPEF_CORNERS for mode in MODES]
+# Antenna figures are written to four decimals
+ANTENNA_TOLERANCE = 0.0005
 # An uncovered part of a signal layer must lie within this distance of a pin on it (um)
 PIN_CLEARANCE = 0.5
 TOLERANCE = 0.0005
@@ -64,7 +67,7 @@ def base_name(bit):
 def read_rtl(design_path, kit):
     design = json.loads(Path(design_path).read_text())
     top = design["top"]
-    libraries = [kit / "approved_ss_100C_1v60.lib", *sorted((kit / "sram").glob(f"*_{MODEL_CORNER}.lib"))]
+    libraries = [kit / "approved_ss_100C_1v60.lib", *sorted((kit / "sram").glob(f"*_{SDC_CORNER}.lib"))]
     with tempfile.TemporaryDirectory() as folder:
         out = Path(folder) / "top.json"
         script = "".join(f"read_liberty -lib {lib}; " for lib in libraries)
@@ -177,7 +180,7 @@ def read_lef(path, top):
         elif word == "PIN":
             name = tokens[position + 1]
             position += 2
-            pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+            pin = {"direction": None, "use": "SIGNAL", "shapes": [], "antenna": []}
             while not (tokens[position] == "END" and tokens[position + 1] == name):
                 if tokens[position] == "PORT":
                     position += 1
@@ -189,6 +192,8 @@ def read_lef(path, top):
                         pin["direction"] = words[1]
                     elif words[0] == "USE":
                         pin["use"] = words[1]
+                    elif words[0].startswith("ANTENNA"):
+                        pin["antenna"].append(words)
             position += 2
             macro["pins"][name] = pin
         elif word == "OBS":
@@ -344,6 +349,166 @@ def read_def(path):
     return die, pins
 
 
+# Antenna data of cell and macro pins: {master: {pin: (direction, gate area, diffusion area)}}
+def read_pin_antenna(paths):
+    masters = {}
+    for path in paths:
+        text = re.sub(r"#[^\n]*", "", Path(path).read_text())
+        for master, body in re.findall(r"^MACRO (\S+)(.*?)^END \1\s*$", text, re.M | re.S):
+            pins = masters.setdefault(master, {})
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.M | re.S):
+                direction = re.search(r"DIRECTION (\S+)", pin_body)
+                gate = sum(float(v) for v in re.findall(r"ANTENNAGATEAREA ([0-9.eE+-]+)", pin_body))
+                diff = sum(float(v) for v in re.findall(r"ANTENNADIFFAREA ([0-9.eE+-]+)", pin_body))
+                pins[pin] = (direction.group(1) if direction else None, gate, diff)
+    return masters
+
+
+# Technology LEF: routing and cut layers in order, wire widths, thicknesses and fixed vias in um
+def read_tech(path):
+    text = re.sub(r"#[^\n]*", "", Path(path).read_text())
+    layers = {}
+    for name, body in re.findall(r"^LAYER (\S+)(.*?)^END \1\s*$", text, re.M | re.S):
+        kind = re.search(r"^\s*TYPE (\S+) ;", body, re.M)
+        width = re.search(r"^\s*WIDTH ([0-9.]+) ;", body, re.M)
+        thickness = re.search(r"^\s*THICKNESS ([0-9.]+) ;", body, re.M)
+        if kind and kind.group(1) in ("ROUTING", "CUT"):
+            layers[name] = {"type": kind.group(1), "width": float(width.group(1)) if width else None,
+                            "thickness": float(thickness.group(1)) if thickness else None}
+    vias = {}
+    for name, body in re.findall(r"^VIA (\S+)(?: DEFAULT)?\s*$(.*?)^END \1\s*$", text, re.M | re.S):
+        shapes = []
+        for layer, rects in re.findall(r"LAYER (\S+) ;((?:\s*RECT [^;]+;)+)", body):
+            for values in re.findall(r"RECT ([^;]+);", rects):
+                x0, y0, x1, y1 = (float(v) for v in values.split())
+                shapes.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+        vias[name] = shapes
+    return layers, vias
+
+
+# Routed wires of the nets that reach a port, from the DEF: {port: {"instances": [(cell, pin)],
+# "shapes": {layer: [rect in um]}}}
+def read_port_nets(path, layers, tech_vias):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    vias = {name: list(shapes) for name, shapes in tech_vias.items()}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    for name, body in re.findall(r"^\s*- (\S+) (.*?);\s*$", section.group(1) if section else "", re.M):
+        numbers = {key: [int(v) / units for v in values.split()] for key, values in
+                   re.findall(r"\+ (CUTSIZE|CUTSPACING|ENCLOSURE|ROWCOL) ([-\d ]+)", body)}
+        names = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
+        if "CUTSIZE" not in numbers or not names or re.search(r"\+ (ORIGIN|OFFSET|PATTERN)", body):
+            vias[name] = None
+            continue
+        rows, columns = (int(v * units) for v in numbers.get("ROWCOL", [1 / units, 1 / units]))
+        cut_x, cut_y = numbers["CUTSIZE"]
+        space_x, space_y = numbers["CUTSPACING"]
+        width = columns * cut_x + (columns - 1) * space_x
+        height = rows * cut_y + (rows - 1) * space_y
+        bottom_x, bottom_y, top_x, top_y = numbers["ENCLOSURE"]
+        shapes = [(names.group(1), (-width / 2 - bottom_x, -height / 2 - bottom_y, width / 2 + bottom_x, height / 2 + bottom_y)),
+                  (names.group(3), (-width / 2 - top_x, -height / 2 - top_y, width / 2 + top_x, height / 2 + top_y))]
+        for row in range(rows):
+            for column in range(columns):
+                x = -width / 2 + column * (cut_x + space_x)
+                y = -height / 2 + row * (cut_y + space_y)
+                shapes.append((names.group(2), (x, y, x + cut_x, y + cut_y)))
+        vias[name] = shapes
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise RuntimeError("no COMPONENTS section")
+    components = {name.replace("\\", ""): master for name, master in
+                  re.findall(r"^\s*- (\S+) (\S+)", section.group(1), re.M)}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise RuntimeError("no NETS section")
+    nets = {}
+    for match in re.finditer(r"^\s*- (\S+) (.*?);\s*$", section.group(1), re.M | re.S):
+        body = match.group(2)
+        ports = re.findall(r"\( PIN (\S+) \)", body)
+        if not ports:
+            continue
+        connections = [(components[instance.replace("\\", "")], pin)
+                       for instance, pin in re.findall(r"\( (?!PIN )(\S+) (\S+) \)", body.split("+")[0])]
+        shapes = {}
+        route = body.split("+ ROUTED", 1)
+        if len(route) == 2:
+            route = re.split(r"\s\+ (?!ROUTED)", route[1])[0]
+            for piece in re.split(r"\bNEW\b", route):
+                tokens = re.findall(r"\([^)]*\)|RECT \([^)]*\)|\S+", piece)
+                layer = tokens[0]
+                if layer not in layers or layers[layer]["type"] != "ROUTING":
+                    raise RuntimeError(f"net {match.group(1)}: route on {layer}")
+                half = layers[layer]["width"] / 2
+                point = None
+                for token in tokens[1:]:
+                    if token.startswith("RECT"):
+                        dx0, dy0, dx1, dy1 = (int(v) / units for v in token[4:].strip(" ()").split())
+                        shapes.setdefault(layer, []).append((point[0] + dx0, point[1] + dy0, point[0] + dx1, point[1] + dy1))
+                    elif token.startswith("("):
+                        values = token.strip("()").split()
+                        x = point[0] if values[0] == "*" else int(values[0]) / units
+                        y = point[1] if values[1] == "*" else int(values[1]) / units
+                        extension = int(values[2]) / units if len(values) > 2 else half
+                        if point is not None:
+                            (x0, y0, e0), (x1, y1, e1) = sorted([point, (x, y, extension)])
+                            if x0 == x1:
+                                shapes.setdefault(layer, []).append((x0 - half, y0 - e0, x0 + half, y1 + e1))
+                            elif y0 == y1:
+                                shapes.setdefault(layer, []).append((x0 - e0, y0 - half, x1 + e1, y0 + half))
+                            else:
+                                raise RuntimeError(f"net {match.group(1)}: diagonal wire on {layer}")
+                        point = (x, y, extension)
+                    else:
+                        if vias.get(token) is None:
+                            raise RuntimeError(f"net {match.group(1)}: unknown via {token}")
+                        for via_layer, (x0, y0, x1, y1) in vias[token]:
+                            shapes.setdefault(via_layer, []).append((point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1))
+                        others = [via_layer for via_layer, _ in vias[token]
+                                  if via_layer != layer and layers.get(via_layer, {}).get("type") == "ROUTING"]
+                        layer = others[0] if others else layer
+                        half = layers[layer]["width"] / 2
+        for port in ports:
+            nets[port.replace("\\", "")] = {"instances": connections, "shapes": shapes}
+    return nets
+
+
+# Area and perimeter of a union of rectangles, slab by slab across x
+def union_area_perimeter(rects):
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    area = 0.0
+    perimeter = 0.0
+    previous = []
+    for left, right in zip(xs, xs[1:]):
+        middle = (left + right) / 2
+        spans = sorted((y0, y1) for x0, y0, x1, y1 in rects if x0 < middle < x1)
+        merged = []
+        for low, high in spans:
+            if merged and low <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        area += (right - left) * sum(high - low for low, high in merged)
+        perimeter += (right - left) * 2 * len(merged)
+        perimeter += covered_difference(previous, merged)
+        previous = merged
+    perimeter += covered_difference(previous, [])
+    return area, perimeter
+
+
+def covered_difference(first, second):
+    """Length covered by exactly one of two sorted lists of disjoint intervals."""
+    points = sorted({p for low, high in first + second for p in (low, high)})
+    length = 0.0
+    for low, high in zip(points, points[1:]):
+        middle = (low + high) / 2
+        in_first = any(a < middle < b for a, b in first)
+        in_second = any(a < middle < b for a, b in second)
+        if in_first != in_second:
+            length += high - low
+    return length
+
+
 # Pin order table: port, direction, side, layer, x, y
 def read_pin_table(path):
     rows = []
@@ -394,14 +559,24 @@ def read_spec_clocks(path):
     return clocks
 
 
-# Port budgets of the specification's limits for a mode: [(pattern, has input budget, has output budget)]
-def read_budgets(path, mode):
-    limits = tomllib.loads(Path(path).read_text())
+# Port budgets of a mode in the specification's limits and the sign-off configuration:
+# [(pattern, has input budget, has output budget)]
+def read_budgets(paths, mode):
     budgets = []
-    for entry in limits.get("timing", {}).get("port", []):
-        if mode in entry.get("modes", [mode]) and ("input_ns" in entry or "output_ns" in entry):
-            budgets.append((entry["name"], "input_ns" in entry, "output_ns" in entry))
+    for path in paths:
+        limits = tomllib.loads(Path(path).read_text())
+        for entry in limits.get("timing", {}).get("port", []):
+            if mode in entry.get("modes", [mode]) and ("input_ns" in entry or "output_ns" in entry):
+                budgets.append((entry["name"], "input_ns" in entry, "output_ns" in entry))
     return budgets
+
+
+# Clock of a port bit. The specification gives the scan ports the shift clocks: chain 0 runs on
+# apb_clk, chains 1 to 7 on core_clk.
+def port_clock(bit, spec_clocks):
+    if base_name(bit) in ("scan_in", "scan_out"):
+        return "apb_clk" if bit.endswith("[0]") else "core_clk"
+    return spec_clocks.get(base_name(bit))
 
 
 # Inputs that the sign-off configuration declares unread, each with its reason there
@@ -598,12 +773,17 @@ def main():
     rtl = load("RTL top", read_rtl, args.design, args.kit)
     netlist = load("netlist", read_netlist, views / f"{top}.v", top)
     lef = load("LEF abstract", read_lef, views / f"{top}.lef", top)
-    liberty = load("Liberty model", read_liberty, views / f"{top}_{MODEL_CORNER}.lib", top)
+    models = {(mode, corner): load(f"Liberty model {mode} {corner}", read_liberty, views / f"{top}_{mode}_{corner}.lib", top)
+              for mode, corner in MODELS}
     table = load("pin order", read_pin_table, views / f"{top}_pins.txt")
     layout = load("routed layout", read_def, args.def_file)
     header_order = load("header order", read_header_order, args.header_order)
     spec_clocks = load("interface specification", read_spec_clocks, args.spec)
-    budgets = load("port budgets", read_budgets, args.limits, SPEC_MODE)
+    budgets = {mode: load(f"port budgets {mode}", read_budgets, [args.limits, args.config], mode) for mode in MODES}
+    tech = load("technology LEF", read_tech, args.kit / "tech.lef")
+    pin_antenna = load("cell and SRAM antenna data", read_pin_antenna,
+                       [args.kit / "cells.lef", *sorted((args.kit / "sram").glob("*.lef"))])
+    port_nets = load("routed port nets", read_port_nets, args.def_file, *tech) if tech else None
     declared_unread = load("unread inputs", read_unread, args.config)
     spefs = {corner: load(f"SPEF {corner}", read_spef, views / f"{top}_{corner}.spef") for corner in SPEF_CORNERS}
     sdcs = {mode: load(f"SDC {mode}", Path.read_text, views / f"{top}_{mode}.sdc") for mode in MODES}
@@ -624,15 +804,18 @@ def main():
         if lef:
             signals = {n: p for n, p in lef["pins"].items() if p["use"] not in ("POWER", "GROUND")}
             compare_ports(report, "LEF", rtl_bits, {n: direction.get(p["direction"], p["direction"]) for n, p in signals.items()})
-        if liberty:
-            compare_ports(report, "Liberty", rtl_bits, {n: p["direction"] for n, p in liberty["pins"].items()})
+        for (mode, corner), liberty in models.items():
+            if not liberty:
+                continue
+            label = f"Liberty {mode} {corner}"
+            compare_ports(report, label, rtl_bits, {n: p["direction"] for n, p in liberty["pins"].items()})
             ranges = {n: (d, a, b) for n, (d, a, b) in liberty["buses"].items()}
             widths = sorted(n for n, (d, msb, lsb) in rtl_ports.items()
                             if msb is not None and (n not in ranges or ranges[n][1:] != (msb, lsb)))
-            report.check(not widths, f"Liberty: bus ranges agree ({', '.join(widths) if widths else 'all'})")
+            report.check(not widths, f"{label}: bus ranges agree ({', '.join(widths) if widths else 'all'})")
             clocks = sorted(n for n, p in liberty["pins"].items() if p["clock"])
             report.check(clocks == sorted({c for c in (spec_clocks or {}).values() if c in rtl_bits}),
-                         f"Liberty: clock pins {', '.join(clocks)}")
+                         f"{label}: clock pins {', '.join(clocks)}")
         if table:
             compare_ports(report, "pin order", rtl_bits, {r["name"]: r["direction"] for r in table})
         for corner, spef in spefs.items():
@@ -741,9 +924,77 @@ def main():
             off = [name for edge, name in header_order if sides.get(name, (None,))[0] != edges.get(edge)]
             report.check(not off, f"header ports on the notch edge that the front end's order names ({len(off)} not{': ' + ', '.join(off[:6]) if off else ''})")
 
-    # Timing arcs and checks on every port that has a budget
-    if liberty and rtl_bits and budgets and spec_clocks:
-        print(f"check_views: timing arcs of the Liberty model against the specification's budgets", flush=True)
+    # Antenna figures of the abstract's pins against the routed wires and the cells' antenna data
+    if lef and layout and port_nets is not None and pin_antenna and tech:
+        layers = tech[0]
+        _, layout_pins = layout
+        signal_pins = {n: p for n, p in lef["pins"].items() if p["use"] not in ("POWER", "GROUND")}
+        print(f"check_views: antenna figures of {len(signal_pins)} pins against the routed layout", flush=True)
+        kinds = ["ANTENNAGATEAREA", "ANTENNADIFFAREA", "ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA",
+                 "ANTENNAPARTIALCUTAREA"]
+        differ = {kind: [] for kind in kinds}
+        counted = {kind: 0 for kind in kinds}
+        unread_words, no_model, no_gate, no_diff = [], [], [], []
+        for name, pin in sorted(signal_pins.items()):
+            given = {}
+            model_seen = False
+            for words in pin["antenna"]:
+                if words == ["ANTENNAMODEL", "OXIDE1"]:
+                    model_seen = True
+                    continue
+                if words[0] not in kinds or len(words) not in (2, 4) or (len(words) == 4 and words[2] != "LAYER"):
+                    unread_words.append(f"{name}: {' '.join(words)}")
+                    continue
+                if words[0] == "ANTENNAGATEAREA" and not model_seen:
+                    no_model.append(name)
+                given[(words[0], words[3] if len(words) == 4 else None)] = float(words[1])
+
+            wanted = {}
+            net = port_nets.get(name, {"instances": [], "shapes": {}})
+            gate = 0.0
+            diff = 0.0
+            for master, master_pin in net["instances"]:
+                direction, pin_gate, pin_diff = pin_antenna.get(master, {}).get(master_pin, (None, 0.0, 0.0))
+                diff += pin_diff
+                if direction == "INPUT":
+                    gate += pin_gate
+            if gate > 0:
+                wanted[("ANTENNAGATEAREA", None)] = gate
+            if diff > 0:
+                wanted[("ANTENNADIFFAREA", None)] = diff
+            shapes = {layer: list(rects) for layer, rects in net["shapes"].items()}
+            for layer, rect in layout_pins.get(name, {"shapes": []})["shapes"]:
+                shapes.setdefault(layer, []).append(rect)
+            for layer, rects in shapes.items():
+                area, perimeter = union_area_perimeter(rects)
+                if layers[layer]["type"] == "CUT":
+                    wanted[("ANTENNAPARTIALCUTAREA", layer)] = area
+                else:
+                    wanted[("ANTENNAPARTIALMETALAREA", layer)] = area
+                    wanted[("ANTENNAPARTIALMETALSIDEAREA", layer)] = perimeter * layers[layer]["thickness"]
+            for key in set(given) | set(wanted):
+                counted[key[0]] += 1
+                a, b = given.get(key), wanted.get(key)
+                if a is None or b is None or abs(a - b) > ANTENNA_TOLERANCE + 0.001 * abs(b):
+                    differ[key[0]].append(f"{name} {key[1] or ''} {a if a is not None else '-'} against {b if b is not None else '-'}")
+            if pin["direction"] == "INPUT" and gate > 0 and ("ANTENNAGATEAREA", None) not in given:
+                no_gate.append(name)
+            if pin["direction"] == "OUTPUT" and ("ANTENNADIFFAREA", None) not in given:
+                no_diff.append(name)
+        report.check(not unread_words, f"every antenna statement is read ({len(unread_words)} not{': ' + '; '.join(unread_words[:4]) if unread_words else ''})")
+        report.check(not no_model, f"ANTENNAMODEL OXIDE1 comes before every ANTENNAGATEAREA ({len(no_model)} not{': ' + ', '.join(no_model[:4]) if no_model else ''})")
+        report.check(not no_gate, f"every input that reaches a gate gives ANTENNAGATEAREA ({len(no_gate)} not{': ' + ', '.join(no_gate[:4]) if no_gate else ''})")
+        report.check(not no_diff, f"every output gives ANTENNADIFFAREA ({len(no_diff)} not{': ' + ', '.join(no_diff[:4]) if no_diff else ''})")
+        for kind in kinds:
+            report.check(counted[kind] > 0 and not differ[kind],
+                         f"{counted[kind]} {kind} figures equal the layout's ({len(differ[kind])} differ{': ' + '; '.join(differ[kind][:3]) if differ[kind] else ''})")
+
+    # Timing arcs and checks of every model on every port that has a budget in its mode
+    for (mode, corner), liberty in models.items():
+        if not (liberty and rtl_bits and budgets.get(mode) and spec_clocks):
+            continue
+        label = f"Liberty {mode} {corner}"
+        print(f"check_views: timing arcs of the {mode} model at {corner} against the {mode} port budgets", flush=True)
         unread = set()
         if netlist:
             ports, used, _ = netlist
@@ -751,11 +1002,11 @@ def main():
         counts = {}
         missing, wrong_clock, no_clock = [], [], []
         for bit, direction in sorted(rtl_bits.items()):
-            needs_input = any(fnmatch.fnmatchcase(bit, pattern) and has_input for pattern, has_input, _ in budgets)
-            needs_output = any(fnmatch.fnmatchcase(bit, pattern) and has_output for pattern, _, has_output in budgets)
+            needs_input = any(fnmatch.fnmatchcase(bit, pattern) and has_input for pattern, has_input, _ in budgets[mode])
+            needs_output = any(fnmatch.fnmatchcase(bit, pattern) and has_output for pattern, _, has_output in budgets[mode])
             if not ((needs_input and direction == "input") or (needs_output and direction == "output")):
                 continue
-            clock = spec_clocks.get(base_name(bit))
+            clock = port_clock(bit, spec_clocks)
             if clock not in rtl_bits:
                 no_clock.append(bit)
                 continue
@@ -773,20 +1024,22 @@ def main():
                 key = f"{'setup and hold' if direction == 'input' else 'clock to output'} against {clock}"
                 counts[key] = counts.get(key, 0) + 1
             elif direction == "input" and not arcs and bit in unread and bit in (declared_unread or set()):
-                report.note(f"{bit} has no arc: an unread input, which the netlist connects to nothing")
+                continue
             else:
                 missing.append(bit)
         for key, count in sorted(counts.items()):
-            report.note(f"{count} port bits with {key}")
-        report.check(not no_clock, f"every budgeted port has a clock in the specification ({len(no_clock)} not{': ' + ', '.join(no_clock[:6]) if no_clock else ''})")
-        report.check(not missing, f"every budgeted port has its arcs against its clock ({len(missing)} without{': ' + ', '.join(missing[:8]) if missing else ''})")
-        report.check(not wrong_clock, f"no budgeted port has an arc against another clock ({len(wrong_clock)}{': ' + ', '.join(wrong_clock[:4]) if wrong_clock else ''})")
-        report.check(sum(counts.values()) > 0, f"{sum(counts.values())} budgeted port bits with arcs")
-    if liberty and lef:
-        supplies = {n: p["use"] for n, p in lef["pins"].items() if p["use"] in ("POWER", "GROUND")}
-        types = {"POWER": "primary_power", "GROUND": "primary_ground"}
-        report.check(liberty["supplies"] == {n: types[u] for n, u in supplies.items()},
-                     f"Liberty supply pins {liberty['supplies']} match the LEF's")
+            report.note(f"{label}: {count} port bits with {key}")
+        report.check(not no_clock, f"{label}: every budgeted port has a clock in the specification ({len(no_clock)} not{': ' + ', '.join(no_clock[:6]) if no_clock else ''})")
+        report.check(not missing, f"{label}: every budgeted port has its arcs against its clock ({len(missing)} without{': ' + ', '.join(missing[:8]) if missing else ''})")
+        report.check(not wrong_clock, f"{label}: no budgeted port has an arc against another clock ({len(wrong_clock)}{': ' + ', '.join(wrong_clock[:4]) if wrong_clock else ''})")
+        report.check(sum(counts.values()) > 0, f"{label}: {sum(counts.values())} budgeted port bits with arcs")
+        if lef:
+            supplies = {n: p["use"] for n, p in lef["pins"].items() if p["use"] in ("POWER", "GROUND")}
+            types = {"POWER": "primary_power", "GROUND": "primary_ground"}
+            report.check(liberty["supplies"] == {n: types[u] for n, u in supplies.items()},
+                         f"{label}: supply pins {liberty['supplies']} match the LEF's")
+    if declared_unread:
+        report.note(f"unread inputs without arcs, which the netlist connects to nothing: {len(declared_unread)} declared")
 
     # Read the views back in the tools that integration uses
     print("check_views: reading the views back in OpenROAD and OpenSTA", flush=True)
@@ -805,17 +1058,31 @@ set counts {{}}
 foreach box [$master getObstructions] {{ dict incr counts [[$box getTechLayer] getName] }}
 puts "readback pins [llength [$master getMTerms]] obstructions $counts"
 """, Path(folder) / "lef.tcl")
-            processes["Liberty"] = run_tool(["sta", "-no_init", "-no_splash", "-exit"], f"""
-read_liberty {(views / f"{top}_{MODEL_CORNER}.lib").resolve()}
+            processes["LEF antenna"] = run_tool(["openroad", "-python", "-no_init", "-no_splash", "-exit"], f"""
+import odb
+db = odb.dbDatabase.create()
+odb.read_lef(db, "{tech}")
+odb.read_lef(db, "{(views / f"{top}.lef").resolve()}")
+gates = 0
+diffusions = 0
+for mterm in db.findMaster("{top}").getMTerms():
+    diffusions += len(mterm.getDiffArea())
+    if mterm.hasDefaultAntennaModel():
+        gates += len(mterm.getDefaultAntennaModel().getGateArea())
+print(f"readback gate {{gates}} diff {{diffusions}}")
+""", Path(folder) / "lef_antenna.py")
+            for mode, corner in MODELS:
+                processes[f"Liberty {mode} {corner}"] = run_tool(["sta", "-no_init", "-no_splash", "-exit"], f"""
+read_liberty {(views / f"{top}_{mode}_{corner}.lib").resolve()}
 puts "readback cells [llength [get_lib_cells */{top}]] pins [llength [get_lib_pins */{top}/*]]"
-""", Path(folder) / "liberty.tcl")
-            libraries = [args.kit / f"approved_{MODEL_CORNER}.lib", *sorted((args.kit / "sram").glob(f"*_{MODEL_CORNER}.lib"))]
+""", Path(folder) / f"liberty_{mode}_{corner}.tcl")
+            libraries = [args.kit / f"approved_{SDC_CORNER}.lib", *sorted((args.kit / "sram").glob(f"*_{SDC_CORNER}.lib"))]
             for mode in MODES:
                 processes[f"SDC {mode}"] = run_tool(["sta", "-no_init", "-no_splash", "-exit"], "".join(
                     f"read_liberty {lib.resolve()}\n" for lib in libraries) + f"""
 read_verilog {(views / f"{top}.v").resolve()}
 link_design {top}
-read_spef {(views / f"{top}_{MODEL_CORNER}.spef").resolve()}
+read_spef {(views / f"{top}_{SDC_CORNER}.spef").resolve()}
 read_sdc {(views / f"{top}_{mode}.sdc").resolve()}
 puts "readback clocks [llength [all_clocks]]"
 """, Path(folder) / f"sdc_{mode}.tcl")
@@ -828,6 +1095,12 @@ puts "readback clocks [llength [all_clocks]]"
             report.check(code == 0 and not problems and summary is not None,
                          f"{label} reads back cleanly ({summary.group(1) if summary else 'no summary'}"
                          f"{'; ' + '; '.join(problems[:3]) if problems else ''})")
+            if label == "LEF antenna" and summary and lef:
+                read = dict(zip(*[iter(summary.group(1).split())] * 2))
+                given = {"gate": sum(w[0] == "ANTENNAGATEAREA" for p in lef["pins"].values() for w in p["antenna"]),
+                         "diff": sum(w[0] == "ANTENNADIFFAREA" for p in lef["pins"].values() for w in p["antenna"])}
+                report.check(read == {k: str(v) for k, v in given.items()},
+                             f"OpenROAD reads every pin's gate and diffusion area (read {read}, given {given})")
             if label == "LEF" and summary and lef:
                 counts = dict(zip(*[iter(summary.group(1).split()[3:])] * 2))
                 wanted = {layer: str(len(rects)) for layer, rects in lef["obs"].items()}
@@ -836,13 +1109,21 @@ puts "readback clocks [llength [all_clocks]]"
 
     # Headers name the generator, and the timing model says what is estimated
     print("check_views: headers and stand-alone constraints", flush=True)
-    for label, path in [("LEF", views / f"{top}.lef"), ("Liberty", views / f"{top}_{MODEL_CORNER}.lib"),
-                        ("pin order", views / f"{top}_pins.txt")]:
+    for label, path in [("LEF", views / f"{top}.lef"), ("pin order", views / f"{top}_pins.txt"),
+                        *[(f"Liberty {m} {c}", views / f"{top}_{m}_{c}.lib") for m, c in MODELS]]:
         head = path.read_text()[:600] if path.is_file() else ""
         report.check("Generated by flow/scripts/" in head, f"{label} names its generator in its first lines")
-    if liberty:
-        report.check("typical-only" in liberty["header"] and "estimates" in liberty["header"],
-                     "Liberty header marks the arcs through the SRAMs as estimates")
+    layout_commit = re.search(r"layout of commit (\S+?)[,.]?\s", (views / f"{top}.lef").read_text()[:600]) \
+        if (views / f"{top}.lef").is_file() else None
+    for (mode, corner), liberty in models.items():
+        if not liberty:
+            continue
+        header = liberty["header"]
+        names_commit = layout_commit is not None and layout_commit.group(1) in header
+        report.check(f"corner {corner}, mode {mode}" in header and names_commit,
+                     f"Liberty {mode} {corner}: header names its corner, mode and the LEF's layout commit")
+        report.check("typical-only" in header and "estimates" in header,
+                     f"Liberty {mode} {corner}: header marks the arcs through the SRAMs as estimates")
 
     # Constraints stand alone and name only what the netlist holds
     instances = netlist[2] if netlist else set()

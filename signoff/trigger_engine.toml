@@ -16,8 +16,20 @@ committed = "views/trigger_engine.lef"
 built = "build/views/trigger_engine.lef"
 
 [[rebuilt]]
-committed = "views/trigger_engine_ss_100C_1v60.lib"
-built = "build/views/trigger_engine_ss_100C_1v60.lib"
+committed = "views/trigger_engine_func_ss_100C_1v60.lib"
+built = "build/views/trigger_engine_func_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/trigger_engine_shift_ss_100C_1v60.lib"
+built = "build/views/trigger_engine_shift_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/trigger_engine_func_ff_n40C_1v95.lib"
+built = "build/views/trigger_engine_func_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "views/trigger_engine_shift_ff_n40C_1v95.lib"
+built = "build/views/trigger_engine_shift_ff_n40C_1v95.lib"
 
 [[rebuilt]]
 committed = "views/trigger_engine_pins.txt"
