@@ -414,6 +414,10 @@ condition in ``LEVEL_n_MASK_A`` and B any in ``LEVEL_n_MASK_B``.
   written with a nonzero value while the level still waits, the window counts on from the
   latest A, so a window that has already run out expires in the first cycle with neither A
   nor B.
+- An open window keeps the length that ``LEVEL_n_WINDOW`` held at its latest A. A value that
+  you write while the window is open applies from the next A of level n, which renews the
+  window or opens a later one. So a window opened with a length of 0 does not expire until an
+  A renews it, even if you write a nonzero length meanwhile.
 - When level n completes, output n pulses if ``SEQ_CONTROL.output_enable[n]`` is 1. After
   the last used level, the sequence restarts at level 0, else it moves to level n+1. In both
   cases it waits for A, and the events of the completing cycle are not applied to the new
