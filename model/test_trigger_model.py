@@ -495,9 +495,12 @@ def sequencer(levels, last_level=3, outputs=0xF):
     return unit
 
 
-def play(unit, events, cycles):
+def play(unit, events, cycles, windows=None):
     completed = []
     for cycle in range(cycles):
+        if windows and cycle in windows:
+            level, window = windows[cycle]
+            unit.window[level] = window
         level = unit.step(cycle, events.get(cycle, 0))
         if level is not None:
             completed.append((cycle, level))
@@ -558,6 +561,46 @@ def test_mask_a_zero_waits_for_b_without_window():
 def test_window_zero_never_expires():
     unit = sequencer([(A, B, 0)], last_level=0)
     assert play(unit, {0: A, 100000: B}, 100001) == [(100000, 0)]
+
+
+# LEVEL_n_WINDOW written while the window is open, at cycle 20 after an A at cycle 10
+
+def test_lengthened_window_expires_at_the_old_length():
+    unit = sequencer([(A, B, 50)], last_level=0)
+    assert play(unit, {10: A, 61: B}, 100, windows={20: (0, 500)}) == []
+    unit = sequencer([(A, B, 50)], last_level=0)
+    assert play(unit, {10: A, 60: B}, 100, windows={20: (0, 500)}) == [(60, 0)]
+
+
+def test_shortened_window_keeps_the_old_length():
+    unit = sequencer([(A, B, 500)], last_level=0)
+    assert play(unit, {10: A, 100: B}, 200, windows={20: (0, 50)}) == [(100, 0)]
+    unit = sequencer([(A, B, 500)], last_level=0)
+    assert play(unit, {10: A, 511: B}, 600, windows={20: (0, 50)}) == []
+
+
+def test_window_opened_at_zero_ignores_a_nonzero_write():
+    unit = sequencer([(A, B, 0)], last_level=0)
+    assert play(unit, {10: A, 5000: B}, 5001, windows={20: (0, 5)}) == [(5000, 0)]
+
+
+def test_window_written_to_zero_still_expires():
+    unit = sequencer([(A, B, 50)], last_level=0)
+    assert play(unit, {10: A, 61: B}, 100, windows={20: (0, 0)}) == []
+    assert unit.level == 0 and not unit.waiting_b
+
+
+def test_written_window_applies_from_the_next_a():
+    # Renewal by A takes the new length
+    unit = sequencer([(A, B, 50)], last_level=0)
+    assert play(unit, {10: A, 30: A, 80: A, 579: B}, 600, windows={20: (0, 500)}) == [(579, 0)]
+    unit = sequencer([(A, B, 50)], last_level=0)
+    assert play(unit, {10: A, 30: A, 531: B}, 600, windows={20: (0, 500)}) == []
+
+    # So does a later opening, and a write to another level waits for that level's own A
+    unit = sequencer([(A, B, 50), (C, B, 50)], last_level=1)
+    events = {10: A, 11: B, 12: C, 70: B, 100: A, 106: B, 200: A, 201: B, 202: C, 602: B}
+    assert play(unit, events, 700, windows={20: (1, 500), 40: (0, 5)}) == [(11, 0), (201, 0), (602, 1)]
 
 
 def test_last_level_restarts_the_sequence():

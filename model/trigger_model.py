@@ -341,11 +341,13 @@ class Sequencer:
         self.window = [0] * 4
         self.level = 0
         self.waiting_b = False
+        self.open_window = 0
         self.deadline = 0
 
     def restart(self):
         self.level = 0
         self.waiting_b = False
+        self.open_window = 0
         self.deadline = 0
 
     @property
@@ -375,12 +377,13 @@ class Sequencer:
             return None
         level = self.level
         mask_a = self.mask_a[level]
-        window = self.window[level]
 
+        # Take the window length at each A, so that a later register write leaves the open window alone
         if not self.waiting_for_b():
             if fired & mask_a:
                 self.waiting_b = True
-                self.deadline = cycle + window
+                self.open_window = self.window[level]
+                self.deadline = cycle + self.open_window
             return None
 
         if fired & self.mask_b[level]:
@@ -388,12 +391,13 @@ class Sequencer:
             self.waiting_b = False
             return level
 
-        if mask_a == 0 or window == 0:
+        if mask_a == 0:
             return None
         if fired & mask_a:
-            self.deadline = cycle + window
+            self.open_window = self.window[level]
+            self.deadline = cycle + self.open_window
         # The window expires in the last cycle that still accepts B, if neither A nor B came
-        elif cycle >= self.deadline:
+        elif self.open_window != 0 and cycle >= self.deadline:
             self.restart()
         return None
 
