@@ -232,6 +232,11 @@ name = "apb_hold_registers_reset"
 patch = "tests/cases/faults/apb_hold_registers_reset.patch"
 fails = "bench:run/test=reset_apb,seed=11"
 
+[[fault]]
+name = "sequencer_window_follows_register"
+patch = "tests/cases/faults/sequencer_window_follows_register.patch"
+fails = "bench:run/test=sequencer,seed=5"
+
 # Faults of the project's own checks on the finished layout. The build copy needs only the
 # finished DEF and netlist, the chain list and the kit, and -o keeps make from rebuilding the flow,
 # whose stage hashes read every database. Each build step writes a new file over the copy.
