@@ -179,7 +179,7 @@ Closed: the specification and the design reviews, the protocol models (`make mod
 reference model and its cases, every unit at full size, the testbench with its twelve runs
 and the inside testbench around it, the approved cell list, the constraints for both modes,
 the flow from synthesis to the GDS with an incremental timing ECO, the hand-off views and
-their check, the integration notes, and twelve planted faults that the sign-off judges. CI
+their check, the integration notes, and the planted faults that the sign-off judges. CI
 (`make check`) passed all 17 checks in 17 minutes on a clean clone of commit adf1b84.
 
 Sign-off runs, in order (run table runs/runs.rst):
@@ -224,9 +224,11 @@ Open and weak points:
   allow; only the inside testbench's `counts` run catches it. Draw 4 leaves three survivors
   within the bar (a configuration gate's clock inverted, bit 1 of the scanner's previous
   coarse time, the reset of the APB request synchronizer).
-- The specification does not say whether a `LEVEL_n_WINDOW` written while a level waits for B
-  applies to the open window. The RTL keeps the length taken at A, and the bench model reads
-  the current register, so no test writes it then.
+- A `LEVEL_n_WINDOW` write while a level waits for B applies from the next A of the level, and
+  the open window keeps the length taken at its latest A (interface specification,
+  Sequencer). The bench's `sequencer` run writes the register while the window is open, to
+  lengthen, shorten, set and clear it, and the planted fault `sequencer_window_follows_register`
+  fails that run. Both were added after the release run, whose figures do not include them.
 - The kit's SRAM model prints its same-address warning for every defined same-edge access on
   the tag macros, with no switch to silence it. The inside testbench's monitors count each
   such access as defined and fail any undefined one on all seven macros (design review R4-2).
