@@ -156,18 +156,20 @@ test-check-views:
 	$(PYTHON) tests/cases/test_check_views.py --views $(VIEWS_DIR) --design $(DESIGN_JSON) --kit $(KIT_DIR) \
 		--def $(FLOW_OUT)/13_finish.def --header-order $(HEADER_PIN_ORDER)
 
-# Clock latency and port timing of the finished layout, one corner a session. CLOCK_REPORT_ODB can
-# name another finished database.
+# Clock latency and port timing of the finished layout, one corner and mode a session.
+# CLOCK_REPORT_ODB can name another finished database.
 REPORT_DIR := $(BUILD)/reports
 CLOCK_REPORT_ODB ?= $(FLOW_OUT)/13_finish.odb
 CLOCK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+CLOCK_MODES ?= func shift
 export REPORT_DIR CLOCK_REPORT_ODB
-CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(corner).txt)
+CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(mode)_$(corner).txt))
 clock-report: $(CLOCK_REPORTS)
 
 $(CLOCK_REPORTS): $(REPORT_DIR)/clock_%.txt: $(CLOCK_REPORT_ODB) scripts/clock_report.tcl $(SDC_FILE) $(KIT_DIR)/kit.done
 	mkdir -p $(REPORT_DIR)
-	CORNER=$* stdbuf -oL -eL $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
+	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(subst $(word 1,$(subst _, ,$*))_,,$*) stdbuf -oL -eL \
+		$(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl
 
 # Picture of the routed layout for the README
 picture: $(FLOW_OUT)/$(TOP).gds

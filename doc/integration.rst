@@ -10,14 +10,14 @@ you need to place, power, clock, time, reset and test the block. What the block 
 ports is in the interface specification (Trigger engine interface), and how it is built is in
 the plan (Trigger engine plan).
 
-The block is released as 1.0 (release commit 2e4ff87). Its layout was built by the
-uninterrupted sign-off of commit 20cd26c, and the release run of the sign-off command on that
-build ended in SIGNOFF PASS (run records signoff_seventh.rst and release_1_0.rst). Unless a
-table names another run, the figures here were read from the layout of the uninterrupted
-sign-off of commit 01e8ce8 (run record signoff_sixth.rst), which differs from the release's
-only in which flops end the scan chains and in the repair around them. The clock figures come
-from ``make clock-report`` run on that layout. The release's own figures are in run record
-signoff_seventh.rst.
+The layout of the block is that of release 1.0, built by the uninterrupted sign-off of commit
+20cd26c from the layout inputs of commit c061ea4 (run records signoff_seventh.rst and
+release_1_0.rst). Release 1.1 adds views and checks and leaves those inputs unchanged. The
+clock and interface figures here come from ``make clock-report`` run on that layout, in both
+modes at both corners. Unless a table names another run, the other figures were read from the
+layout of the uninterrupted sign-off of commit 01e8ce8 (run record signoff_sixth.rst), which
+differs from the release's only in which flops end the scan chains and in the repair around
+them.
 
 Outline and placement
 ---------------------
@@ -307,46 +307,53 @@ maximum delay of 12.5 ns (one functional ``core_clk`` period) and checks no hold
 you need no relation between them.
 
 The insertion delay and the skew at the port registers were measured by ``make clock-report``
-on the finished layout of the sign-off of commit 01e8ce8. It runs ``scripts/clock_report.tcl``
-once for each corner, extracts the routed wires with the kit's rules for that corner, reads the
-SDC with the tree built and writes ``build/reports/clock_CORNER.txt``. Latency counts from the
-clock pin, driven by the SDC's driving cell (``buf_4``), to the clock pin of the sink. The port
-registers of an interface are those that capture from its inputs or launch its outputs. The
-offset is their largest distance from the mean of the clock's registers. These are its lines at
-ss_100C_1v60::
+on the layout of the uninterrupted sign-off of commit 20cd26c. It runs
+``scripts/clock_report.tcl`` once for each mode and corner, extracts the routed wires with the
+kit's rules for that corner, reads the SDC of the mode with the tree built and writes
+``build/reports/clock_MODE_CORNER.txt``. Latency counts from the clock pin, driven by the
+SDC's driving cell (``buf_4``), to the clock pin of the sink. The port registers of an
+interface are those that capture from its inputs or launch its outputs, the scan ports
+included, as the sign-off's clock check counts them. The offset is their largest distance from
+the mean of the clock's registers. These are its lines for ``func`` at ss_100C_1v60::
 
     clock      sinks                               count      min    mean     max
-    core_clk   registers                            9537    3.275   3.759   4.377
-    core_clk   clock gates (CLK)                     216    2.681   3.009   3.371
-    core_clk   SRAM clock pins                        14    3.266   3.579   3.896
-    apb_clk    registers                              86    1.102   1.150   1.413
+    core_clk   registers                            9537    3.279   3.748   4.385
+    core_clk   clock gates (CLK)                     216    2.670   2.990   3.351
+    core_clk   SRAM clock pins                        14    3.277   3.590   3.906
+    apb_clk    registers                              86    1.104   1.151   1.416
 
     interface  clock       count      min    mean     max    offset
-    header     core_clk      148    3.394   3.527   3.853     0.365
-    trigger    core_clk        4    3.442   3.442   3.444     0.318
-    fifo_read  core_clk      152    3.383   3.459   3.679     0.376
-    apb        apb_clk        79    1.102   1.153   1.413     0.263
+    header     core_clk      148    3.382   3.538   3.873     0.366
+    trigger    core_clk        4    3.433   3.434   3.434     0.315
+    fifo_read  core_clk      152    3.348   3.470   3.514     0.400
+    apb        apb_clk        79    1.104   1.154   1.416     0.265
+    scan_apb   apb_clk         2    1.141   1.253   1.364     0.213
+    scan_core  core_clk       14    3.427   3.634   3.800     0.321
 
 and at ff_n40C_1v95::
 
     clock      sinks                               count      min    mean     max
-    core_clk   registers                            9537    1.229   1.384   1.587
-    core_clk   clock gates (CLK)                     216    0.984   1.105   1.234
-    core_clk   SRAM clock pins                        14    1.221   1.333   1.441
-    apb_clk    registers                              86    0.423   0.443   0.540
+    core_clk   registers                            9537    1.229   1.380   1.587
+    core_clk   clock gates (CLK)                     216    0.976   1.099   1.227
+    core_clk   SRAM clock pins                        14    1.224   1.335   1.444
+    apb_clk    registers                              86    0.424   0.443   0.541
 
     interface  clock       count      min    mean     max    offset
-    header     core_clk      148    1.276   1.323   1.425     0.107
-    trigger    core_clk        4    1.294   1.295   1.295     0.089
-    fifo_read  core_clk      152    1.265   1.300   1.368     0.119
-    apb        apb_clk        79    0.423   0.444   0.540     0.096
+    header     core_clk      148    1.273   1.325   1.432     0.107
+    trigger    core_clk        4    1.293   1.293   1.293     0.087
+    fifo_read  core_clk      152    1.252   1.302   1.318     0.128
+    apb        apb_clk        79    0.424   0.444   0.541     0.097
+    scan_apb   apb_clk         2    0.442   0.480   0.519     0.075
+    scan_core  core_clk       14    1.278   1.351   1.398     0.101
 
-The sign-off of the same layout gives the same mean latencies and the same offsets at these
-interfaces, and a worst clock slew at the sinks of 104 ps at tt_025C_1v80. It also counts the
-registers at the scan ports, which the clock report leaves out (section Scan). Balance your
-clock tree to the mean register latency of each clock (``core_clk``: 3.759 ns at ss_100C_1v60,
-1.384 ns at ff_n40C_1v95). The port budgets below count from that mean, so a difference between
-your tree and the block's latency at a corner comes off the slack of the header and FIFO ports.
+In ``shift`` the latencies and offsets are the same, and the ``apb`` row counts 78 port
+registers against 79 in ``func``. The largest offset, 0.400 ns at a FIFO
+read register at ss_100C_1v60, is the port skew that the sign-off reports. The sign-off gives
+a worst clock slew at the sinks of 106 ps at tt_025C_1v80 (run record signoff_seventh.rst).
+Balance your clock tree to the mean register latency of each clock (``core_clk``: 3.748 ns at
+ss_100C_1v60, 1.380 ns at ff_n40C_1v95). The port budgets below count from that mean, so a
+difference between your tree and the block's latency at a corner comes off the slack of the
+header and FIFO ports.
 
 Clock gates and scan controls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,10 +374,8 @@ lies outside the block, counted from the mean clock arrival at the block's regis
 are driven by a ``buf_4`` and outputs see the load given in the table. The slack is what the
 block leaves in that budget, with 5% OCV derates, 10% on the SRAMs' typical-only timing, and
 the SDC's clock uncertainty (setup 0.4 ns on ``core_clk``, 0.75 ns on ``apb_clk``, hold 50 ps).
-The slack was read from the sign-off's timing of the ``func`` mode at each corner, and the
-clock report gives the same figures. The sign-off keeps only the worst path to each endpoint,
-which for some endpoints of the FIFO read input starts at a register, so the input's hold
-slack at both corners and its setup slack at ff_n40C_1v95 come from the clock report alone.
+The slack is the worst of the interface's paths in the clock reports of ``func`` above, which
+time every path from the inputs and to the outputs.
 
 .. list-table::
    :header-rows: 1
@@ -387,55 +392,55 @@ slack at both corners and its setup slack at ff_n40C_1v95 come from the clock re
      - ``core_clk``
      - input 5.6 ns (0 ns)
      - 10 fF
-     - 3.026 ns
-     - 0.766 ns
-     - 5.299 ns
-     - 0.202 ns
+     - 3.095 ns
+     - 0.760 ns
+     - 5.320 ns
+     - 0.204 ns
    * - Triggers out
      - ``core_clk``
      - output 6.8 ns (0 ns)
      - 20 fF
-     - 4.057 ns
-     - 0.891 ns
-     - 4.888 ns
-     - 0.287 ns
+     - 4.044 ns
+     - 0.905 ns
+     - 4.882 ns
+     - 0.293 ns
    * - FIFO read in
      - ``core_clk``
      - input 5.0 ns (0 ns)
      - 20 fF
-     - 0.888 ns
-     - 1.894 ns
-     - 4.981 ns
-     - 0.577 ns
+     - 0.910 ns
+     - 1.796 ns
+     - 4.989 ns
+     - 0.543 ns
    * - FIFO read out
      - ``core_clk``
      - output 6.2 ns (0 ns)
      - 20 fF
-     - 4.922 ns
-     - 0.520 ns
-     - 5.572 ns
-     - 0.151 ns
+     - 4.845 ns
+     - 0.486 ns
+     - 5.544 ns
+     - 0.136 ns
    * - APB in
      - ``apb_clk``
      - input 10.0 ns (0 ns)
      - 20 fF
-     - 9.981 ns
-     - 0.448 ns
-     - 12.856 ns
-     - 0.103 ns
+     - 9.993 ns
+     - 0.440 ns
+     - 12.859 ns
+     - 0.101 ns
    * - APB out
      - ``apb_clk``
      - output 10.0 ns (0 ns)
      - 20 fF
-     - 11.656 ns
-     - 0.895 ns
-     - 13.390 ns
+     - 11.654 ns
+     - 0.898 ns
+     - 13.391 ns
      - 0.263 ns
 
-The FIFO read input has the least setup margin, 0.888 ns at the slow corner, so ``fifo_rd_en``
+The FIFO read input has the least setup margin, 0.910 ns at the slow corner, so ``fifo_rd_en``
 must arrive within 5.0 ns of the mean ``core_clk`` edge at the block's registers. Every
 interface can absorb at least 0.1 ns of clock mismatch at both corners, and the least is the
-hold slack of the APB inputs at ff_n40C_1v95 (0.103 ns). The minimum budgets of 0 ns mean
+hold slack of the APB inputs at ff_n40C_1v95 (0.101 ns). The minimum budgets of 0 ns mean
 that an input may change at the clock edge itself, and the hold slack says how much earlier
 it may change.
 
@@ -443,7 +448,8 @@ The resets are asynchronous inputs. The SDC bounds every path from a reset pin b
 that an assertion reaches both stages of its synchronizer within a ``core_clk`` cycle, and has
 no hold check on them. In ``shift`` the scan ports
 get 20 ns of the 50 ns period outside the block (40%), and in ``func`` half of their clock's
-period.
+period. Their worst slack in ``shift`` is 25.742 ns for setup at ss_100C_1v60 and 0.169 ns for
+hold at ff_n40C_1v95, both at inputs, from the clock reports of ``shift``.
 
 Resets
 ------
@@ -538,8 +544,9 @@ In ``func`` the scan ports keep half of their clock's period outside the block, 
 sign-off holds the registers at them to the same 0.5 ns bound as the other port registers. The
 flow keeps registers behind a clock gate off both ends of every chain, because such a
 register arrives late: in the layout of 01e8ce8 two of them ended chains 2 and 3 and arrived
-0.602 ns after the mean ``core_clk`` arrival at ss_100C_1v60. In the release the largest
-offset at any ``core_clk`` port register is 0.40 ns at ss_100C_1v60.
+0.602 ns after the mean ``core_clk`` arrival at ss_100C_1v60. In the release the registers at
+the scan ports lie within 0.321 ns of the mean at ss_100C_1v60 (rows ``scan_apb`` and
+``scan_core`` of the clock report).
 
 Not covered by the block's sign-off
 -----------------------------------
@@ -564,8 +571,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the finished layout into ``build/views``. The LEF, the
-timing model, the SDC and the pin order name in their first lines the commit of the layout
-that they were built from.
+timing models, the SDC and the pin order name in their first lines the commit of the layout
+that they were built from. ``make check-views`` holds them to each other, to the RTL and to
+the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -575,9 +583,10 @@ that they were built from.
    * - GDS
      - the layout with the kit's cell and SRAM layouts streamed in
    * - Abstract LEF
-     - the pins, with the L given as an OVERLAP obstruction, for your placement and routing
-   * - Liberty, slow corner
-     - a timing model of the ``func`` mode at ss_100C_1v60
+     - the pins with their antenna figures, with the L given as an OVERLAP obstruction, for
+       your placement and routing
+   * - Liberty, four models
+     - timing models of ``func`` and ``shift`` at ss_100C_1v60 and ff_n40C_1v95
    * - Netlist
      - the routed netlist with fill and taps, for gate-level simulation and flat timing. It
        has no supply pins, so your LVS netlist must join the cells' ``VPWR`` and ``VGND`` to
@@ -589,3 +598,77 @@ that they were built from.
    * - Pin order table
      - every port with its direction, side, layer and pin centre, clockwise around the L, so
        that the header pins follow the order above
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is named ``trigger_engine_MODE_CORNER.lib`` and serves one check at the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Use it for
+   * - ``trigger_engine_func_ss_100C_1v60.lib``
+     - setup of the functional paths into and out of the block
+   * - ``trigger_engine_func_ff_n40C_1v95.lib``
+     - hold of the functional paths
+   * - ``trigger_engine_shift_ss_100C_1v60.lib``
+     - setup in scan shift, the scan ports included
+   * - ``trigger_engine_shift_ff_n40C_1v95.lib``
+     - hold in scan shift
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of its own with only
+its corner loaded, since with several corners loaded the fast model would carry the slow
+clock-to-output delays and hide hold misses at your level. The block's SDC is read without
+its driving cells, loads, derates and clock uncertainty, so the arcs hold the block's own
+delays and you apply your own drivers, loads, OCV and uncertainty once. The models give
+setup and hold against the clock pin for every input and a clock-to-output table for every
+output. ``write_timing_model`` leaves out input-slew tables: setup and hold are single values
+taken at an ideal input slew, and the clock-to-output tables are indexed by load alone, so
+the slew of your driver at an input and the slew of your clock at the clock pin are not
+modelled. Arcs through the SRAMs rest on their typical-only timing and are estimates. For a
+hold check with margin to spare, or where a port's slack at your level is small, time the
+block flat from the netlist, the SPEF and the SDC instead.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin of the abstract carries the figures that LEF 5.8 defines for a block pin,
+taken by ``flow/scripts/14_antenna.py`` from the cells' antenna data and the routed wires of
+the pin's net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Value on the pin
+   * - ``ANTENNAGATEAREA``, after ``ANTENNAMODEL OXIDE1``
+     - the gate area of every cell input that the pin's net reaches inside the block (207
+       inputs, 0.126 to 0.852 um2)
+   * - ``ANTENNADIFFAREA``
+     - the diffusion area of the driver of each output and of any diode on the net (111
+       outputs, 0.891 um2 each). No input net of the block carries a diode.
+   * - ``ANTENNAPARTIALMETALAREA`` by layer
+     - the block's own metal on the pin's net, the pin shape included
+   * - ``ANTENNAPARTIALMETALSIDEAREA`` by layer
+     - the perimeter of that metal times the layer's thickness, since the kit's rules for
+       li1 and met1 to met5 count side area
+   * - ``ANTENNAPARTIALCUTAREA`` by layer
+     - the cut area of the contacts and vias on the pin's net
+
+The view check recomputes every figure from the routed DEF and the cells' LEF, with its own
+reading of the wires, and fails on any figure that differs by more than the rounding.
+
+Your router and antenna checker (OpenROAD's ``check_antennas`` and ``repair_antennas``)
+treat the block's input pin as a gate of the given area. The ratio of your net's metal on each
+layer to that gate area is held to the kit's rules, so a long wire of yours into a block input
+is judged by the gate that it charges, and your repair acts on it. Without the figure the checker sees no gate at the pin and passes such a net, which then
+breaks the rule in the merged GDS. The diffusion of an output's driver counts as protection,
+which raises the allowed ratio of the net that it drives through the kit's PWL rules. The
+partial areas serve a checker that follows the LEF's hierarchical method: it adds the block's
+metal on a layer to yours on the same layer before it takes the ratio. The block's wires on
+these nets are short next to a chip route, the largest being 53.8 um2 of met2 on
+``scan_mode``. OpenROAD reads every gate and diffusion figure into its database (read back by
+the view check), and it reads the partial areas without a warning. Whether its checker adds
+the partial areas to your metal was not tested.

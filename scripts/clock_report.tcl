@@ -1,6 +1,7 @@
 # Clock report of the finished layout
 
 set corner $::env(CORNER)
+set mode $::env(SIGNOFF_MODE)
 set kit $::env(KIT_DIR)
 set out_dir $::env(REPORT_DIR)
 set_thread_count 4
@@ -41,7 +42,7 @@ puts "clock_report: parasitics from $spef"
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 sta::worst_slack_cmd max
-puts "clock_report: constraints read, mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]"
+puts "clock_report: constraints read, mode $mode"
 
 # Rising clock arrival at a pin in ns, midway between the early and the late path, or empty
 proc pin_latency {pin clock} {
@@ -94,7 +95,7 @@ proc spread {values} {
 }
 
 set lines {}
-lappend lines "Clock report, corner $corner, layout $::env(CLOCK_REPORT_ODB)"
+lappend lines "Clock report, corner $corner, mode $mode, layout $::env(CLOCK_REPORT_ODB)"
 lappend lines "Latency is the rising clock arrival at the pin in ns, midway between the early and the late path."
 lappend lines ""
 lappend lines [format "%-10s %-34s %6s  %7s %7s %7s" clock sinks count min mean max]
@@ -140,12 +141,16 @@ foreach clock {core_clk apb_clk} {
     puts "clock_report: $clock sinks done"
 }
 
-# Interfaces: input ports, output ports and their clock
+# Interfaces: input ports, output ports and their clock. Scan chain 0 runs on apb_clk and chains 1
+# to 7 on core_clk, and the sign-off's clock check counts their port registers in both modes.
 set interfaces {
     header      core_clk {hdr_valid hdr_data* hdr_timestamp*} {}
     trigger     core_clk {} {trig_out*}
     fifo_read   core_clk {fifo_rd_en} {fifo_rd_data* fifo_empty}
     apb         apb_clk  {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} {apb_prdata* apb_pready apb_pslverr}
+    scan_apb    apb_clk  {scan_in[0]} {scan_out[0]}
+    scan_core   core_clk {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+                         {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
 }
 
 lappend lines ""
@@ -235,7 +240,7 @@ lappend lines [format "%-10s %-8s %-6s %8s" interface ports check slack]
 lappend lines {*}$slack_lines
 
 # Write the report
-set report $out_dir/clock_$corner.txt
+set report $out_dir/clock_${mode}_$corner.txt
 set fp [open $report w]
 puts $fp [join $lines "\n"]
 close $fp

@@ -31,6 +31,7 @@ CI_CHECKS = [
 # The sign-off command on the finished layout, then the checks that it leaves to the project
 SIGNOFF_CHECKS = [
     ("sign-off, every group in both modes at every corner", ["make", "signoff-run"]),
+    ("clock report of the finished layout, both modes at ss and ff", ["make", "clock-report"]),
     ("hand-off views agree with each other and the RTL", ["make", "check-views"]),
     ("hand-off view check rejects a damaged view", ["make", "test-check-views"]),
     ("approved cells in the routed netlist, fill and taps included", ["make", "check-cells-final"]),

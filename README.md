@@ -97,17 +97,18 @@ block is one flat level, so flat timing across a hierarchy does not apply either
 ## Hand-off views
 
 `make views` writes the views that chip integration receives into `build/views/`, from the
-finished database `build/flow/13_finish.odb`. The LEF, the timing model, the SDC and the pin
+finished database `build/flow/13_finish.odb`. The LEF, the timing models, the SDC and the pin
 order name in their first lines the last commit that changed an input of the layout. The LEF,
-the timing model and the pin order are also committed under `views/`, and the sign-off's
-`rebuilt` check holds them to the ones just built, so you must copy them again whenever the
-layout changes.
+the four timing models and the pin order are also committed under `views/`, and the
+sign-off's `rebuilt` check holds them to the ones just built, so you must copy them again
+whenever the layout changes. `make check-views` holds the views to each other, to the RTL and
+to the routed layout, and `make test-check-views` shows it rejecting 21 damaged views.
 
 | View | File | Contents |
 |---|---|---|
 | layout | `trigger_engine.gds` | the streamed layout with the kit's cells and SRAMs |
-| abstract | `trigger_engine.lef` | SIZE of the bounding box, the L as an OVERLAP obstruction, obstructions on li1 to met4 inside the L, signal pins on their edges, `VPWR` and `VGND` as the met5 straps |
-| timing model | `trigger_engine_ss_100C_1v60.lib` | ss_100C_1v60, mode `func`, written by `write_timing_model` |
+| abstract | `trigger_engine.lef` | SIZE of the bounding box, the L as an OVERLAP obstruction, obstructions on li1 to met4 inside the L, signal pins on their edges with their antenna figures, `VPWR` and `VGND` as the met5 straps |
+| timing models | `trigger_engine_MODE_CORNER.lib` | `func` and `shift` at ss_100C_1v60 and ff_n40C_1v95, written by `write_timing_model`, one corner to a session |
 | netlist | `trigger_engine.v` | the routed netlist, fill and taps included |
 | parasitics | `trigger_engine_ss_100C_1v60.spef`, `trigger_engine_ff_n40C_1v95.spef` | extracted with the kit's maximum and minimum rules |
 | constraints | `trigger_engine_func.sdc`, `trigger_engine_shift.sdc` | each mode with every value resolved, for use with the netlist |
@@ -120,8 +121,13 @@ can join them. The kit's technology LEF defines no OVERLAP layer. Add `LAYER OVE
 OVERLAP ; END OVERLAP` to the chip's copy, otherwise a reader warns and keeps only the routing
 obstructions.
 
-The timing model is written without the SDC's driving cells, loads and derates, so that no arc
-includes the delay of a driver that the block's own SDC assumes. Clock-to-output arcs are
+Each signal pin gives the gate area that its net reaches inside the block, the diffusion area
+of its driver and diodes, and the block's metal, side and cut area on its net by layer, taken
+from the routed wires by `flow/scripts/14_antenna.py`. The view check recomputes them from the
+routed DEF.
+
+The timing models are written without the SDC's driving cells, loads, derates and clock
+uncertainty, so that no arc includes the delay of a driver that the block's own SDC assumes. Clock-to-output arcs are
 tables of the load. Setup and hold are single values taken at an ideal input slew, because
 `write_timing_model` writes no input-slew tables, so allow for the slew of your drivers. The
 clock insertion delay is given as `min_clock_tree_path` and `max_clock_tree_path` on each clock
@@ -202,9 +208,10 @@ Open and weak points:
 
 - The uninterrupted run itself ended in SIGNOFF FAIL on the record. The pass comes from the
   sign-off command run again on its build after the record was renewed.
-- The timing model covers the slow corner in `func` only, and its setup and hold values do
-  not follow the input slew. The LEF carries no antenna data, and whether a placer uses its
-  OVERLAP shape to put cells in the notch has not been tried. The view check does not read
+- The timing models' setup and hold values do not follow the input slew, and their
+  clock-to-output tables do not follow the clock slew. Whether OpenROAD's antenna checker adds
+  a block pin's partial metal areas to the chip's metal was not tested. Whether a placer uses
+  the OVERLAP shape to put cells in the notch has not been tried. The view check does not read
   the GDS, which the sign-off's DRC and LVS judge.
 - Setup slack in `shift` is the smallest: +0.192 ns from `apb_rst_n` through the reset
   bypass to `apb_pready`. Moving the APB handshake pins beside `apb_rst_n` raised it to
@@ -234,7 +241,7 @@ Open and weak points:
   such access as defined and fail any undefined one on all seven macros (design review R4-2).
 - The scan bypass of the reset synchronizers is exercised only by the scan shift
   simulation.
-- The project's clock report (`make clock-report`) leaves out the scan ports, where the
-  sixth sign-off failed. doc/integration.rst gives the figures of the sixth sign-off
-  (01e8ce8), whose layout differs from the release's only in the chain ends and the repair
-  around them; they were not read again from the release's layout.
+- The clock report (`make clock-report`, run by `make signoff` in both modes at ss and ff)
+  counts the registers at the scan ports, as the sign-off's clock check does. Its figures in
+  doc/integration.rst are those of the release layout. Figures there that name no run, such as
+  pin positions and chain lengths, were read from the sixth sign-off's layout (01e8ce8).
