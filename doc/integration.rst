@@ -10,14 +10,15 @@ you need to place, power, clock, time, reset and test the block. What the block 
 ports is in the interface specification (Trigger engine interface), and how it is built is in
 the plan (Trigger engine plan).
 
-The layout of the block is that of release 1.0, built by the uninterrupted sign-off of commit
-20cd26c from the layout inputs of commit c061ea4 (run records signoff_seventh.rst and
-release_1_0.rst). Release 1.1 adds views and checks and leaves those inputs unchanged. The
-clock and interface figures here come from ``make clock-report`` run on that layout, in both
-modes at both corners. Unless a table names another run, the other figures were read from the
-layout of the uninterrupted sign-off of commit 01e8ce8 (run record signoff_sixth.rst), which
-differs from the release's only in which flops end the scan chains and in the repair around
-them.
+The block is released as 1.1. Its layout is built from the layout inputs of commit c061ea4,
+as in release 1.0, and the uninterrupted ``make signoff`` of commit b392e9f rebuilt it from an
+empty build with every figure unchanged (run record release_1_1.rst). The clock and interface
+figures here come from ``make clock-report`` in both modes at both corners, run on the
+release 1.0 layout of commit 20cd26c. The same reports, written by that ``make signoff`` on its
+own build, are equal line for line. Unless a table names another run, the other figures were
+read from the layout of the uninterrupted sign-off of commit 01e8ce8 (run record
+signoff_sixth.rst), which differs from the release's only in which flops end the scan chains
+and in the repair around them.
 
 Outline and placement
 ---------------------
@@ -307,7 +308,7 @@ maximum delay of 12.5 ns (one functional ``core_clk`` period) and checks no hold
 you need no relation between them.
 
 The insertion delay and the skew at the port registers were measured by ``make clock-report``
-on the layout of the uninterrupted sign-off of commit 20cd26c. It runs
+on the release layout (the sign-off of commit 20cd26c, and again in that of b392e9f). It runs
 ``scripts/clock_report.tcl`` once for each mode and corner, extracts the routed wires with the
 kit's rules for that corner, reads the SDC of the mode with the tree built and writes
 ``build/reports/clock_MODE_CORNER.txt``. Latency counts from the clock pin, driven by the

@@ -258,3 +258,23 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 2,482,402
      - release_1_0.rst
+   * - uninterrupted make signoff for release 1.1, layout inputs unchanged
+     - b392e9f (layout c061ea4)
+     - sign-off (PASS)
+     - +0.192
+     - 0.000
+     - +0.052 (ff)
+     - 0
+     - 0
+     - 2,482,402
+     - release_1_1.rst
+   * - release run on that build
+     - b392e9f
+     - sign-off with release bars (PASS)
+     - +0.192
+     - 0.000
+     - +0.052 (ff)
+     - 0
+     - 0
+     - 2,482,402
+     - release_1_1.rst

@@ -11,15 +11,14 @@ outline.
 
 ![Routed trigger engine](runs/layout.png)
 
-The design is **signed off and released as 1.0**. The uninterrupted `make signoff` of commit
-20cd26c ran from an empty build without a change or restart, and its sign-off command passed
-every check but the record, whose count of endpoints under timing exceptions had moved from
-the figure recorded at the fifth sign-off. `runs/signoff.csv` was renewed by a `--record` run
-on that build (commit 2e4ff87), and the release run of the sign-off command on the same build
-ended in `SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`. All six of the project's own checks
-passed in the uninterrupted run. Nothing stands in `signoff/pending`. The table gives each
-target of the specification against that build (run records runs/signoff_seventh.rst and
-runs/release_1_0.rst).
+The design is **signed off and released as 1.1**. The uninterrupted `make signoff` of commit
+b392e9f ran from an empty build without a change or restart in 2 h 10 min and ended in
+`SIGNOFF PASS trigger_engine: 31 passed; not applicable: lock, frozen, levels`, with all eight
+of the project's own checks passing. The release run of the sign-off command on the same build
+ended in `SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`. Nothing
+stands in `signoff/pending`. The layout is that of release 1.0, rebuilt with every recorded
+figure unchanged. The table gives each target of the specification against that build (run
+record runs/release_1_1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,7 +42,7 @@ runs/release_1_0.rst).
 | Utilization of the L core | 45% at RTL freeze | 47.8% routed | floorplan check |
 | Scan | 8 chains, shifted | 8 chains, 9,619 flops, shift passes | project check |
 | Four-state reset | no control output unknown after reset | passes | project check |
-| Planted faults | each caught | 12 of 12 | sign-off `faults` |
+| Planted faults | each caught | 13 of 13 | sign-off `faults` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off `mutants` |
 
@@ -66,7 +65,7 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 | `make signoff-run SIGNOFF_FLAGS=--record` | the sign-off command alone, renewing `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views/` (section Hand-off views) |
 | `make check-views` | the hand-off views against each other, the RTL top and the routed layout |
-| `make clock-report` | clock latency at the registers, gates and SRAM pins, port register skew and interface slack of the finished layout, one corner a session, in `build/reports/clock_CORNER.txt` |
+| `make clock-report` | clock latency at the registers, gates and SRAM pins, port register skew (scan ports included) and interface slack of the finished layout, one mode and corner a session, in `build/reports/clock_MODE_CORNER.txt` |
 | `make inside-bench` | the sign-off bench's runs, plus the counter wrap (`+test=wrap`) and count (`+test=counts`) runs, inside a testbench that binds SRAM collision monitors to all seven macros |
 | `make valid-term-proof` | SBY proof that the counter pulses' valid term is redundant while `scan_mode` is 0 |
 | `make picture` | the layout picture above, from the GDS |
@@ -88,7 +87,7 @@ The project's own checks in `make signoff` cover what the command does not measu
 | floorplan | the L outline, utilization of the L core (45% with 3 points either way), macro orientation and channels, pin sides and order, routing layers, scan chains | `make test-floorplan` (bad DEF and settings) |
 | scan shift | a shift through all eight chains of the routed netlist in Icarus | `make test-scan-sim` (a broken chain) |
 | four-state reset | no control output is unknown after reset, and every register reads its reset value after power-up and after a core reset alone, in Icarus | `make test-reset-x-sim` (a missing reset) |
-| hand-off views | the same ports, directions and widths in the RTL top, netlist, LEF, Liberty model, SPEF and pin order; the OVERLAP shape equal to the L, obstructions inside the L only, pins on their edges and equal to the layout's; setup and hold or clock to output against the right clock on every port with a budget; SDC that stands alone; each view read back in OpenROAD or OpenSTA | `make test-check-views` (14 damaged views, an undeclared unread input) |
+| hand-off views | the same ports, directions and widths in the RTL top, netlist, LEF, the four Liberty models, SPEF and pin order; the OVERLAP shape equal to the L, obstructions inside the L only, pins on their edges and equal to the layout's; every pin's antenna figures recomputed from the routed DEF and the cells' LEF; in each model, setup and hold or clock to output against the right clock on every port with a budget in its mode, and a header that names its corner, mode and layout commit; SDC that stands alone; each view read back in OpenROAD or OpenSTA | `make test-check-views` (20 damaged views, an undeclared unread input) |
 
 The SDC sets no slew limit on clock paths (`set_max_transition -clock_path`), so no clock-pin
 slew check of the project's own applies. The sign-off's `clocks` check judges clock slew. The
@@ -102,7 +101,8 @@ order name in their first lines the last commit that changed an input of the lay
 the four timing models and the pin order are also committed under `views/`, and the
 sign-off's `rebuilt` check holds them to the ones just built, so you must copy them again
 whenever the layout changes. `make check-views` holds the views to each other, to the RTL and
-to the routed layout, and `make test-check-views` shows it rejecting 21 damaged views.
+to the routed layout, and `make test-check-views` shows it rejecting 20 damaged views and an
+undeclared unread input.
 
 | View | File | Contents |
 |---|---|---|
@@ -143,15 +143,27 @@ model.
 
 ## Release
 
-Release 1.0 is commit 2e4ff87, on the layout built at commit 20cd26c (layout inputs as at
-c061ea4). `signoff run signoff/trigger_engine.toml --release` on that build ended in
-`SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with nothing open
-(run record runs/release_1_0.rst). Its figures are those of the uninterrupted run (run record
-runs/signoff_seventh.rst). `make views` writes the release's views into `build/views/`: the
-GDS, the abstract LEF, the slow-corner timing model, the routed netlist, SPEF at
-ss_100C_1v60 and ff_n40C_1v95, the SDC of `func` and of `shift`, and the pin order. The LEF,
-the timing model and the pin order are committed under `views/`, and the sign-off's `rebuilt`
-check holds them to the built ones. The integration notes are doc/integration.rst.
+Release 1.1 is commit b392e9f. `make signoff` of that commit built the layout from an empty
+build and passed, and `signoff run signoff/trigger_engine.toml --release` on that build ended
+in `SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with nothing open
+(run record runs/release_1_1.rst). Against release 1.0 (commit 2e4ff87, run record
+runs/release_1_0.rst), the RTL and every input of the layout are unchanged, and 1.1 adds:
+
+- antenna figures on every signal pin of the abstract LEF, which the view check recomputes
+  from the routed layout;
+- timing models of `func` and `shift` at ss_100C_1v60 and ff_n40C_1v95, each written with its
+  corner alone loaded and committed under `views/` with a `rebuilt` entry, in place of the
+  single `func` model at ss_100C_1v60;
+- the clock report in both modes with the scan ports' registers, run by `make signoff`, and
+  integration notes whose clock and interface figures come from the release layout;
+- a specified outcome for a `LEVEL_n_WINDOW` write while the window is open, checked in the
+  bench's `sequencer` run and by a thirteenth planted fault.
+
+`make views` writes the release's views into `build/views/`: the GDS, the abstract LEF, the
+four timing models, the routed netlist, SPEF at ss_100C_1v60 and ff_n40C_1v95, the SDC of
+`func` and of `shift`, and the pin order. The LEF, the timing models and the pin order are
+committed under `views/`, and the sign-off's `rebuilt` check holds them to the built ones. The
+integration notes are doc/integration.rst.
 
 ## Where things are
 
@@ -164,7 +176,7 @@ check holds them to the built ones. The integration notes are doc/integration.rs
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl library and stage scripts for Yosys and OpenROAD |
 | `scripts/` | approved cell list, stage hashing, check runner, floorplan, cell, scan, reset and view checks, clock report, worst paths |
-| `views/` | the committed abstract, timing model and pin order |
+| `views/` | the committed abstract, timing models and pin order |
 | `signoff/` | sign-off configuration, locked limits and open items (`signoff/pending`) |
 | `doc/` | plan, interface specification, integration notes, reset derivation, design review, protocol models |
 | `runs/` | run table, run records, sign-off figures (`runs/signoff.csv`), layout picture |
@@ -186,7 +198,7 @@ reference model and its cases, every unit at full size, the testbench with its t
 and the inside testbench around it, the approved cell list, the constraints for both modes,
 the flow from synthesis to the GDS with an incremental timing ECO, the hand-off views and
 their check, the integration notes, and the planted faults that the sign-off judges. CI
-(`make check`) passed all 17 checks in 17 minutes on a clean clone of commit adf1b84.
+(`make check`) passed all 17 checks in 17 minutes on a clean clone of commit b392e9f.
 
 Sign-off runs, in order (run table runs/runs.rst):
 
@@ -197,6 +209,8 @@ Sign-off runs, in order (run table runs/runs.rst):
 | sixth, the first uninterrupted `make signoff` | 01e8ce8 | SIGNOFF FAIL: clocks (scan port skew 0.60 ns), record | runs/signoff_sixth.rst |
 | seventh, the second uninterrupted `make signoff` | 20cd26c | SIGNOFF FAIL on the record alone (excepted endpoints 18,374 against 18,322); 30 passed, faults 12 of 12; the project's checks pass | runs/signoff_seventh.rst |
 | release, on the seventh's build after `--record` | 2e4ff87 | SIGNOFF PASS, 32 passed, nothing open | runs/release_1_0.rst |
+| uninterrupted `make signoff` for release 1.1 | b392e9f | SIGNOFF PASS, 31 passed (lock not applicable without the locked limits beside the clone), record 19 of 19, faults 13 of 13; the project's 8 checks pass | runs/release_1_1.rst |
+| release 1.1, on that build | b392e9f | SIGNOFF PASS, 32 passed, nothing open | runs/release_1_1.rst |
 
 The sixth run's clock miss came from two gated configuration registers at the ends of scan
 chains, and commit c061ea4 keeps such registers off the chain ends. The seventh run missed
@@ -206,8 +220,8 @@ was run again on it, with the release bars.
 
 Open and weak points:
 
-- The uninterrupted run itself ended in SIGNOFF FAIL on the record. The pass comes from the
-  sign-off command run again on its build after the record was renewed.
+- The uninterrupted run of release 1.1 judged no lock, because its clone had no locked limits
+  beside it. Its release run, on the same build, judged it and passed.
 - The timing models' setup and hold values do not follow the input slew, and their
   clock-to-output tables do not follow the clock slew. Whether OpenROAD's antenna checker adds
   a block pin's partial metal areas to the chip's metal was not tested. Whether a placer uses
@@ -235,7 +249,8 @@ Open and weak points:
   the open window keeps the length taken at its latest A (interface specification,
   Sequencer). The bench's `sequencer` run writes the register while the window is open, to
   lengthen, shorten, set and clear it, and the planted fault `sequencer_window_follows_register`
-  fails that run. Both were added after the release run, whose figures do not include them.
+  fails that run. The bench writes only the current level's register, and never within a few
+  cycles of an A.
 - The kit's SRAM model prints its same-address warning for every defined same-edge access on
   the tag macros, with no switch to silence it. The inside testbench's monitors count each
   such access as defined and fail any undefined one on all seven macros (design review R4-2).
