@@ -21,7 +21,8 @@ changed or restarted while it ran. It took 7,770 s and ended::
     ...
     checks: 8 passed, 0 failed
 
-``record`` passed without a ``--record`` run: every recorded figure came out equal to
+The last line counts the sign-off command and the project's seven checks. ``record`` passed
+without a ``--record`` run: every recorded figure came out equal to
 ``runs/signoff.csv``, which the release 1.0 build gave. ``lock`` had nothing to judge, because
 the clone had no locked limits folder beside it. The release run below judged it. ``faults``
 now holds 13 planted faults, with the sequencer whose open window follows the current

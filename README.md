@@ -13,7 +13,7 @@ outline.
 
 The design is **signed off and released as 1.1**. The uninterrupted `make signoff` of commit
 b392e9f ran from an empty build without a change or restart in 2 h 10 min and ended in
-`SIGNOFF PASS trigger_engine: 31 passed; not applicable: lock, frozen, levels`, with all eight
+`SIGNOFF PASS trigger_engine: 31 passed; not applicable: lock, frozen, levels`, with all seven
 of the project's own checks passing. The release run of the sign-off command on the same build
 ended in `SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`. Nothing
 stands in `signoff/pending`. The layout is that of release 1.0, rebuilt with every recorded
@@ -209,7 +209,7 @@ Sign-off runs, in order (run table runs/runs.rst):
 | sixth, the first uninterrupted `make signoff` | 01e8ce8 | SIGNOFF FAIL: clocks (scan port skew 0.60 ns), record | runs/signoff_sixth.rst |
 | seventh, the second uninterrupted `make signoff` | 20cd26c | SIGNOFF FAIL on the record alone (excepted endpoints 18,374 against 18,322); 30 passed, faults 12 of 12; the project's checks pass | runs/signoff_seventh.rst |
 | release, on the seventh's build after `--record` | 2e4ff87 | SIGNOFF PASS, 32 passed, nothing open | runs/release_1_0.rst |
-| uninterrupted `make signoff` for release 1.1 | b392e9f | SIGNOFF PASS, 31 passed (lock not applicable without the locked limits beside the clone), record 19 of 19, faults 13 of 13; the project's 8 checks pass | runs/release_1_1.rst |
+| uninterrupted `make signoff` for release 1.1 | b392e9f | SIGNOFF PASS, 31 passed (lock not applicable without the locked limits beside the clone), record 19 of 19, faults 13 of 13; the project's 7 checks pass | runs/release_1_1.rst |
 | release 1.1, on that build | b392e9f | SIGNOFF PASS, 32 passed, nothing open | runs/release_1_1.rst |
 
 The sixth run's clock miss came from two gated configuration registers at the ends of scan
