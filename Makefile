@@ -41,7 +41,7 @@ stage_libs = $(shell sed -n 's|^source .*(FLOW_DIR)/\(lib/[a-z_]*\.tcl\)$$|flow/
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place cts global_route \
-	detail_route eco finish gds views check-views test-check-views clock-report power-report picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
+	detail_route eco eco_size finish gds views check-views test-check-views clock-report power-report picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
 	test-floorplan test-flow-checks tests clean-flow FORCE
 
 all: flow
@@ -71,6 +71,7 @@ cts: $(FLOW_OUT)/10_cts.odb
 global_route: $(FLOW_OUT)/11_global_route.odb
 detail_route: $(FLOW_OUT)/12_detail_route.odb
 eco: $(FLOW_OUT)/12_eco.odb
+eco_size: $(FLOW_OUT)/12_eco_size.odb
 finish: $(FLOW_OUT)/13_finish.odb
 gds: $(FLOW_OUT)/$(TOP).gds
 flow: gds
@@ -108,7 +109,8 @@ $(eval $(call stage,11_global_route,$(FLOW_OUT)/10_cts.odb,$(BACK_VALUES)))
 ROUTE_CPUS := 0-$(shell echo $$(($(ROUTE_THREADS) - 1)))
 $(eval $(call stage,12_detail_route,$(FLOW_OUT)/11_global_route.odb,$(BACK_VALUES),taskset -c $(ROUTE_CPUS)))
 $(eval $(call stage,12_eco,$(FLOW_OUT)/12_detail_route.odb,$(BACK_VALUES),taskset -c $(ROUTE_CPUS)))
-$(eval $(call stage,13_finish,$(FLOW_OUT)/12_eco.odb,$(BACK_VALUES)))
+$(eval $(call stage,12_eco_size,$(FLOW_OUT)/12_eco.odb,$(BACK_VALUES),taskset -c $(ROUTE_CPUS)))
+$(eval $(call stage,13_finish,$(FLOW_OUT)/12_eco_size.odb,$(BACK_VALUES)))
 
 # Stream the finished layout with the kit's cell and SRAM layouts
 $(FLOW_OUT)/gds.inputs: $(FLOW_OUT)/13_finish.odb FORCE

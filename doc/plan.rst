@@ -525,8 +525,11 @@ after routing in the first layout of release 1.2, over the sign-off's 150 ps.
 **Port registers.** The ECO stage reads the extracted wires and clocks later every port register
 of ``core_clk`` that arrives more than 0.25 ns (``PORT_SKEW_BOUND``) before the mean of the
 registers at ss_100C_1v60, one leaf net at a time, behind a ``clkbuf_8`` at the registers and
-as many ``clkbuf_4`` ahead of it as the delay needs, about 0.25 ns each. The ECO legalizes only
-the cells that it adds or resizes. In the first layout of release 1.2 the FIFO's read registers
+as many ``clkbuf_4`` ahead of it as the delay needs, about 0.25 ns each. A port register is
+one with a path from an input or to an output other than the clocks, ``scan_en`` and
+``scan_mode``, so the first and last flop of each scan chain count, since ``scan_in`` and
+``scan_out`` have port delays in both modes. The ECO legalizes only the cells that it adds or
+resizes. In the first layout of release 1.2 the FIFO's read registers
 at the bottom edge came 0.61 ns before the mean on the extracted wires, against the sign-off's
 0.5 ns, where the clock tree stage's placement estimate had them within 0.25 ns.
 
@@ -734,6 +737,14 @@ and at 1.67 and 1.75 at the 99.9% point. ``ROUTE_SLEW_MARGIN`` and ``ROUTE_CAP_M
 which covers 1.43, and the ECO stage repairs the few nets above it on the extracted wires. The
 figures come from ``scripts/net_parasitics.tcl`` run on both stages of that layout
 (power_recovery.rst).
+
+**Sizing after the ECO.** The ECO's repair judges the extracted wires, but a net that it makes
+has no parasitics until it is routed, so a buffer that it inserts can be left to drive a long
+wire. The stage after the ECO (``12_eco_size``) reads the ECO's extraction, sizes up the driver
+of every pin over its slew or load limit to the next drive on the approved list, puts a
+``buf_8`` at the output of a driver that has no larger drive, routes the changed nets and
+extracts again. A new drive leaves the extracted wires in place, so each of up to four rounds
+is judged on them again.
 
 **Antenna diodes.** Diodes go only where the routed wires put a net over the kit's ratios. After
 global routing, the stage moves long wires up a layer near the gates that they reach (jumpers,

@@ -209,3 +209,41 @@ proc unused_buffer_net {net} {
     }
     return [expr {$driver ne "" && [string match sky130_fd_sc_hd__*buf_* [[$driver getMaster] getName]]}]
 }
+
+# Legalize the new and resized cells with every other cell locked, and route the nets that changed
+# since the signatures were taken, with every other wire kept. The router writes its markers to
+# STAGE_drc.rpt. Returns the number of changed nets.
+proc route_changed_nets {before kept stage} {
+    lock_cells $kept LOCKED
+    detailed_placement
+    lock_cells $kept PLACED
+    global_route -end_incremental
+
+    set changed [changed_nets $before]
+    puts "flow: [llength $changed] nets changed by the repair"
+    if {[llength $changed] == 0} {
+        return 0
+    }
+    set destroyed 0
+    foreach net $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "flow: wires of $destroyed changed nets removed"
+    set drc_report $::env(OUT_DIR)/${stage}_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+    # Repair the antennas that the new wires made
+    set violations [check_antennas]
+    for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+        puts "flow: antenna round $round: $violations nets in violation"
+        repair_antennas $::env(ANTENNA_DIODE) -iterations 1
+        detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+        set violations [check_antennas]
+    }
+    puts "flow: $violations nets left with antenna violations"
+    return [llength $changed]
+}

@@ -50,20 +50,17 @@ proc changed_nets {before} {
     return $changed
 }
 
-# Registers with a path from a data input or to an output, with the clock and scan ports left out
+# Registers with a path from a data input or to an output, with the clock and test control ports
+# left out. The scan ports stay in, because sign-off counts the last flop of each chain as a port
+# register of scan_out in both modes.
 proc port_registers {} {
     set inputs {}
     foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name in {core_clk apb_clk scan_en scan_mode} || [string match scan_in* $name]} continue
-        lappend inputs $port
-    }
-    set outputs {}
-    foreach port [all_outputs] {
-        if {![string match scan_out* [get_full_name $port]]} {
-            lappend outputs $port
+        if {[get_full_name $port] ni {core_clk apb_clk scan_en scan_mode}} {
+            lappend inputs $port
         }
     }
+    set outputs [all_outputs]
     set registers [dict create]
     foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
         set pin [$path_end pin]

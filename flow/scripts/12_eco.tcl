@@ -56,37 +56,8 @@ set_case_analysis 0 [get_ports scan_mode]
 restore_pin_drivers
 
 # Legalize only the new and resized cells, so that every cell that the ECO did not touch keeps the
-# place that its routed wires reach
-lock_cells $kept LOCKED
-detailed_placement
-lock_cells $kept PLACED
-global_route -end_incremental
-
-# Route the nets that the repair changed, with every other wire kept
-set changed [changed_nets $before]
-puts "flow: [llength $changed] nets changed by the repair"
-if {[llength $changed] > 0} {
-    set destroyed 0
-    foreach net $changed {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "flow: wires of $destroyed changed nets removed"
-    detailed_route -output_drc $::env(OUT_DIR)/12_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-
-    # Repair the antennas that the new wires made
-    set violations [check_antennas]
-    for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
-        puts "flow: antenna round $round: $violations nets in violation"
-        repair_antennas $::env(ANTENNA_DIODE) -iterations 1
-        detailed_route -output_drc $::env(OUT_DIR)/12_eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-        set violations [check_antennas]
-    }
-    puts "flow: $violations nets left with antenna violations"
-
+# place that its routed wires reach, and route the nets that the repair changed
+if {[route_changed_nets $before $kept 12_eco] > 0} {
     # Save the database before extracting again, since extraction rewrites the wires and drops the
     # router's patches, which left 1,593 met3 minimum-area violations at sign-off
     write_stage 12_eco
@@ -95,5 +66,8 @@ if {[llength $changed] > 0} {
 } else {
     # Keep the routed database as it was written, for the same reason
     file copy -force $::env(OUT_DIR)/12_detail_route.odb $::env(OUT_DIR)/12_eco.odb
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+        file copy -force $::env(OUT_DIR)/12_detail_route_$corner.spef $::env(OUT_DIR)/12_eco_$corner.spef
+    }
     puts "flow: nothing changed, $::env(OUT_DIR)/12_detail_route.odb kept as 12_eco.odb"
 }

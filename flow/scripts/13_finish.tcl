@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 set ::clock_tree_built 1
-read_stage $::env(OUT_DIR)/12_eco.odb
+read_stage $::env(OUT_DIR)/12_eco_size.odb
 
 # Fill every free site, decap first. The approved list holds no decap_12.
 filler_placement $::env(FILL_CELLS)
