@@ -2,17 +2,17 @@ name,figure,value
 trigger_engine,bench_cycles,14400
 trigger_engine,bench_header_rate_pct,100
 trigger_engine,bench_trigger_latency_cycles,8
-trigger_engine,cell_area_um2,622019
+trigger_engine,cell_area_um2,576829
 trigger_engine,core_area_um2,6.96553e+06
 trigger_engine,die_area_um2,7.08565e+06
-trigger_engine,excepted_endpoints,18374
+trigger_engine,excepted_endpoints,17538
 trigger_engine,exceptions,10
-trigger_engine,hold_slack_ns,0.051617
+trigger_engine,hold_slack_ns,0.056047
 trigger_engine,max_delays_ns,12.5
 trigger_engine,period_ns,12.5
-trigger_engine,power_mw,133.215
-trigger_engine,setup_slack_ns,0.191929
-trigger_engine,synth_cells,36916
-trigger_engine,timed_endpoints,40441
+trigger_engine,power_mw,119.77
+trigger_engine,setup_slack_ns,0.330203
+trigger_engine,synth_cells,36943
+trigger_engine,timed_endpoints,40077
 trigger_engine,trigger_latency_spread_cycles,0
-trigger_engine,wire_length_um,3.30934e+06
+trigger_engine,wire_length_um,3.36399e+06
