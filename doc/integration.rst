@@ -10,15 +10,16 @@ you need to place, power, clock, time, reset and test the block. What the block 
 ports is in the interface specification (Trigger engine interface), and how it is built is in
 the plan (Trigger engine plan).
 
-The block is released as 1.1. Its layout is built from the layout inputs of commit c061ea4,
-as in release 1.0, and the uninterrupted ``make signoff`` of commit b392e9f rebuilt it from an
-empty build with every figure unchanged (run record release_1_1.rst). The clock and interface
-figures here come from ``make clock-report`` in both modes at both corners, run on the
-release 1.0 layout of commit 20cd26c. The same reports, written by that ``make signoff`` on its
-own build, are equal line for line. Unless a table names another run, the other figures were
-read from the layout of the uninterrupted sign-off of commit 01e8ce8 (run record
-signoff_sixth.rst), which differs from the release's only in which flops end the scan chains
-and in the repair around them.
+This guide describes release 1.2, whose layout is built from the layout inputs of commit
+4c196b6 (run record release_1_2.rst). Release 1.2 keeps the outline, pins, supplies, clocks and
+port budgets of release 1.1 and adds clock gates on the SRAM ports that idle, so the clock
+tree, the clock latency and the interface slack differ. The clock, interface, supply and
+antenna figures here were read from the release 1.2 layout: the clock and interface figures
+from ``make clock-report`` in both modes at both corners, the supply figures from the
+sign-off's IR drop analysis, and the antenna figures from the abstract. Unless a table names
+another run, the other figures (outline, macros, pins and straps, which release 1.2 did not
+change) were read from the layout of the sign-off of commit 01e8ce8 (run record
+signoff_sixth.rst).
 
 Outline and placement
 ---------------------
@@ -253,21 +254,21 @@ The sign-off's static IR drop analysis gives the block's own share of the limit.
      - Share of the 3% limit
      - Where
    * - ``VPWR``
-     - 1.07 mV
-     - 0.059%
-     - 2.0%
+     - 1.03 mV
+     - 0.057%
+     - 1.9%
      - T0 (755.55, 1634.23)
    * - ``VGND``
-     - 0.981 mV
-     - 0.055%
-     - 1.8%
+     - 0.943 mV
+     - 0.052%
+     - 1.7%
      - T3 (3384.45, 247.33)
 
 These figures are estimates, and they rest on what the analysis assumes:
 
 - every met5 pin shape (74 of ``VPWR``, 68 of ``VGND``) is held at the ideal supply along
   its whole length,
-- the power is that of the bench's sustained workload at tt_025C_1v80 and 1.80 V, 133.2 mW,
+- the power is that of the bench's sustained workload at tt_025C_1v80 and 1.80 V, 119.8 mW,
   in which each SRAM counts at its typical Liberty power plus the specification's 8 mW.
 
 The specification's limit of 3% per rail covers the chip and the block together, because
@@ -296,7 +297,7 @@ load is that buffer's input (7.5 fF) and a few um of wire.
      - notch, vertical edge, (1882.24, 964.58), 23 um above the inner corner
      - 12.5 ns
      - 50 ns
-     - 9,537 registers, 216 clock gates, 14 SRAM clock pins
+     - 9,546 registers, 225 clock gates, 14 SRAM clock pins
    * - ``apb_clk``
      - left edge, (0, 489.94)
      - 25 ns
@@ -308,51 +309,54 @@ maximum delay of 12.5 ns (one functional ``core_clk`` period) and checks no hold
 you need no relation between them.
 
 The insertion delay and the skew at the port registers were measured by ``make clock-report``
-on the release layout (the sign-off of commit 20cd26c, and again in that of b392e9f). It runs
+on the release 1.2 layout. It runs
 ``scripts/clock_report.tcl`` once for each mode and corner, extracts the routed wires with the
 kit's rules for that corner, reads the SDC of the mode with the tree built and writes
 ``build/reports/clock_MODE_CORNER.txt``. Latency counts from the clock pin, driven by the
 SDC's driving cell (``buf_4``), to the clock pin of the sink. The port registers of an
 interface are those that capture from its inputs or launch its outputs, the scan ports
-included, as the sign-off's clock check counts them. The offset is their largest distance from
-the mean of the clock's registers. These are its lines for ``func`` at ss_100C_1v60::
+included, and the clock gates whose enable comes from an input. The offset is their largest
+distance from the mean of the clock's registers. These are its lines for ``func`` at
+ss_100C_1v60::
 
     clock      sinks                               count      min    mean     max
-    core_clk   registers                            9537    3.279   3.748   4.385
-    core_clk   clock gates (CLK)                     216    2.670   2.990   3.351
-    core_clk   SRAM clock pins                        14    3.277   3.590   3.906
-    apb_clk    registers                              86    1.104   1.151   1.416
+    core_clk   registers                            9546    3.324   4.238   4.687
+    core_clk   clock gates (CLK)                     225    2.941   3.351   4.192
+    core_clk   SRAM clock pins                        14    3.642   4.171   4.689
+    apb_clk    registers                              86    1.193   1.213   1.249
 
     interface  clock       count      min    mean     max    offset
-    header     core_clk      148    3.382   3.538   3.873     0.366
-    trigger    core_clk        4    3.433   3.434   3.434     0.315
-    fifo_read  core_clk      152    3.348   3.470   3.514     0.400
-    apb        apb_clk        79    1.104   1.154   1.416     0.265
-    scan_apb   apb_clk         2    1.141   1.253   1.364     0.213
-    scan_core  core_clk       14    3.427   3.634   3.800     0.321
+    header     core_clk      148    4.019   4.180   4.679     0.442
+    trigger    core_clk        4    4.020   4.097   4.157     0.218
+    fifo_read  core_clk      156    3.572   4.184   4.539     0.666
+    apb        apb_clk        79    1.193   1.214   1.249     0.036
+    scan_apb   apb_clk         2    1.201   1.225   1.249     0.036
+    scan_core  core_clk       14    4.090   4.270   4.539     0.301
 
 and at ff_n40C_1v95::
 
     clock      sinks                               count      min    mean     max
-    core_clk   registers                            9537    1.229   1.380   1.587
-    core_clk   clock gates (CLK)                     216    0.976   1.099   1.227
-    core_clk   SRAM clock pins                        14    1.224   1.335   1.444
-    apb_clk    registers                              86    0.424   0.443   0.541
+    core_clk   registers                            9546    1.203   1.506   1.662
+    core_clk   clock gates (CLK)                     225    1.039   1.193   1.482
+    core_clk   SRAM clock pins                        14    1.300   1.479   1.663
+    apb_clk    registers                              86    0.450   0.459   0.475
 
     interface  clock       count      min    mean     max    offset
-    header     core_clk      148    1.273   1.325   1.432     0.107
-    trigger    core_clk        4    1.293   1.293   1.293     0.087
-    fifo_read  core_clk      152    1.252   1.302   1.318     0.128
-    apb        apb_clk        79    0.424   0.444   0.541     0.097
-    scan_apb   apb_clk         2    0.442   0.480   0.519     0.075
-    scan_core  core_clk       14    1.278   1.351   1.398     0.101
+    header     core_clk      148    1.451   1.509   1.649     0.143
+    trigger    core_clk        4    1.452   1.482   1.503     0.054
+    fifo_read  core_clk      156    1.276   1.511   1.602     0.230
+    apb        apb_clk        79    0.450   0.459   0.475     0.016
+    scan_apb   apb_clk         2    0.454   0.464   0.475     0.016
+    scan_core  core_clk       14    1.478   1.525   1.602     0.096
 
 In ``shift`` the latencies and offsets are the same, and the ``apb`` row counts 78 port
-registers against 79 in ``func``. The largest offset, 0.400 ns at a FIFO
-read register at ss_100C_1v60, is the port skew that the sign-off reports. The sign-off gives
-a worst clock slew at the sinks of 106 ps at tt_025C_1v80 (run record signoff_seventh.rst).
-Balance your clock tree to the mean register latency of each clock (``core_clk``: 3.748 ns at
-ss_100C_1v60, 1.380 ns at ff_n40C_1v95). The port budgets below count from that mean, so a
+registers against 79 in ``func``. The ``fifo_read`` row includes the two FIFO read-port clock
+gates, whose enable is timed from ``fifo_rd_en``. They sit one tree level above the macros'
+clock pins, so their clock comes early, and they set the row's offset of 0.666 ns. Over the
+registers alone, the largest offset is 0.442 ns at a header register at ss_100C_1v60, which is
+the port skew that the sign-off reports against its 0.5 ns limit. The sign-off gives a worst
+clock slew at the sinks of 143 ps at tt_025C_1v80. Balance your clock tree to the mean register
+latency of each clock (``core_clk``: 4.238 ns at ss_100C_1v60, 1.506 ns at ff_n40C_1v95). The port budgets below count from that mean, so a
 difference between your tree and the block's latency at a corner comes off the slack of the
 header and FIFO ports.
 
@@ -397,55 +401,55 @@ time every path from the inputs and to the outputs.
      - ``core_clk``
      - input 5.6 ns (0 ns)
      - 10 fF
-     - 3.095 ns
-     - 0.760 ns
-     - 5.320 ns
-     - 0.204 ns
+     - 2.798 ns
+     - 0.848 ns
+     - 5.341 ns
+     - 0.254 ns
    * - Triggers out
      - ``core_clk``
      - output 6.8 ns (0 ns)
      - 20 fF
-     - 4.044 ns
-     - 0.905 ns
-     - 4.882 ns
-     - 0.293 ns
+     - 3.507 ns
+     - 1.099 ns
+     - 4.713 ns
+     - 0.360 ns
    * - FIFO read in
      - ``core_clk``
      - input 5.0 ns (0 ns)
      - 20 fF
-     - 0.910 ns
-     - 1.796 ns
-     - 4.989 ns
-     - 0.543 ns
+     - 0.574 ns
+     - 1.484 ns
+     - 4.887 ns
+     - 0.442 ns
    * - FIFO read out
      - ``core_clk``
      - output 6.2 ns (0 ns)
      - 20 fF
-     - 4.845 ns
-     - 0.486 ns
-     - 5.544 ns
-     - 0.136 ns
+     - 4.558 ns
+     - 0.677 ns
+     - 5.446 ns
+     - 0.192 ns
    * - APB in
      - ``apb_clk``
      - input 10.0 ns (0 ns)
      - 20 fF
-     - 9.993 ns
-     - 0.440 ns
-     - 12.859 ns
-     - 0.101 ns
+     - 10.388 ns
+     - 0.460 ns
+     - 12.994 ns
+     - 0.109 ns
    * - APB out
      - ``apb_clk``
      - output 10.0 ns (0 ns)
      - 20 fF
-     - 11.654 ns
-     - 0.898 ns
-     - 13.391 ns
-     - 0.263 ns
+     - 11.920 ns
+     - 0.911 ns
+     - 13.480 ns
+     - 0.265 ns
 
-The FIFO read input has the least setup margin, 0.910 ns at the slow corner, so ``fifo_rd_en``
+The FIFO read input has the least setup margin, 0.574 ns at the slow corner, so ``fifo_rd_en``
 must arrive within 5.0 ns of the mean ``core_clk`` edge at the block's registers. Every
 interface can absorb at least 0.1 ns of clock mismatch at both corners, and the least is the
-hold slack of the APB inputs at ff_n40C_1v95 (0.101 ns). The minimum budgets of 0 ns mean
+hold slack of the APB inputs at ff_n40C_1v95 (0.109 ns). The minimum budgets of 0 ns mean
 that an input may change at the clock edge itself, and the hold slack says how much earlier
 it may change.
 
@@ -453,7 +457,7 @@ The resets are asynchronous inputs. The SDC bounds every path from a reset pin b
 that an assertion reaches both stages of its synchronizer within a ``core_clk`` cycle, and has
 no hold check on them. In ``shift`` the scan ports
 get 20 ns of the 50 ns period outside the block (40%), and in ``func`` half of their clock's
-period. Their worst slack in ``shift`` is 25.742 ns for setup at ss_100C_1v60 and 0.169 ns for
+period. Their worst slack in ``shift`` is 26.305 ns for setup at ss_100C_1v60 and 0.253 ns for
 hold at ff_n40C_1v95, both at inputs, from the clock reports of ``shift``.
 
 Resets
@@ -650,10 +654,11 @@ the pin's net:
      - Value on the pin
    * - ``ANTENNAGATEAREA``, after ``ANTENNAMODEL OXIDE1``
      - the gate area of every cell input that the pin's net reaches inside the block (207
-       inputs, 0.126 to 0.852 um2)
+       inputs, 0.126 to 1.238 um2)
    * - ``ANTENNADIFFAREA``
      - the diffusion area of the driver of each output and of any diode on the net (111
-       outputs, 0.891 um2 each). No input net of the block carries a diode.
+       outputs, 0.891 um2 each). Four input nets carry a diode (``scan_en``, ``scan_in[3]``,
+       ``scan_in[5]`` and ``scan_in[6]``, 0.435 um2 each).
    * - ``ANTENNAPARTIALMETALAREA`` by layer
      - the block's own metal on the pin's net, the pin shape included
    * - ``ANTENNAPARTIALMETALSIDEAREA`` by layer
@@ -673,7 +678,7 @@ breaks the rule in the merged GDS. The diffusion of an output's driver counts as
 which raises the allowed ratio of the net that it drives through the kit's PWL rules. The
 partial areas serve a checker that follows the LEF's hierarchical method: it adds the block's
 metal on a layer to yours on the same layer before it takes the ratio. The block's wires on
-these nets are short next to a chip route, the largest being 53.8 um2 of met2 on
-``scan_mode``. OpenROAD reads every gate and diffusion figure into its database (read back by
+these nets are short next to a chip route, the largest being 66.9 um2 of met3 on
+``scan_in[3]``. OpenROAD reads every gate and diffusion figure into its database (read back by
 the view check), and it reads the partial areas without a warning. Whether its checker adds
 the partial areas to your metal was not tested.

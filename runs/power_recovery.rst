@@ -343,51 +343,108 @@ was fixed in this revision:
 - ``header_data[99]`` sits where routing left it in both layouts, 950 um from its input buffer
   ``input244``. The ECO's slew repair put a ``clkbuf_1`` (``wire6693``) beside the input
   buffer, which then drives the whole wire, 153 fF at ss_100C_1v60. The routed stage's
-  report had no miss on that net. The cause of the repair's choice was not found.
+  report had no miss on that net. The cause was found on the fourth layout.
 - One register of the event record copies, ``g_group[1].header_latency[7]``, is a port
   register to the sign-off but was not delayed by the ECO, which found its port registers by
   their paths from the inputs and read a register mean of 4.440 ns on the routed stage's
   extraction against the sign-off's 4.237 ns. It stays 0.031 ns over the bound.
 
-Release 1.1 against this layout, with counts and power from ``make power-report`` on both:
+Fourth layout
+-------------
+
+The fourth layout (commit 4c196b6) reran the ECO and the stages after it on the same routed
+database, with two changes, one for each miss:
+
+- The ECO's port registers now include the first and last flop of each scan chain. The
+  sign-off counts the last flop as a port register of ``scan_out``, which has an output delay
+  in ``func`` too, and ``header_latency[7]`` ends chain 1. The ECO then delayed 43 leaf nets
+  with 63 cells, against 39 and 58 before.
+- A new stage after the ECO (``12_eco_size``) reads the ECO's extraction and sizes up every
+  driver of a pin over its slew or load limit. The ECO's log shows why its repair made the
+  miss: ``[WARNING EST-0027] no estimated parasitics. Using wire load models.`` The repair reads
+  the extracted wires, but a net that it creates has no parasitics until it is routed, so the
+  buffer that it put beside ``input244`` looked able to drive the register 950 um away. The
+  same run of the ECO left two more pins over the limit, which the third layout's sign-off had
+  counted among its six: ``wire3200/A`` and ``wire3213/A``, at 0.79 and 0.77 ns, each at the
+  end of a long wire from a ``nor3_4``, which has no larger drive.
+
+The sizing stage's log::
+
+    flow: sizing round 1: 3 cells drive overloaded pins
+    flow: wire6693 sized from sky130_fd_sc_hd__clkbuf_1 to sky130_fd_sc_hd__clkbuf_2
+    flow: _46950_ (sky130_fd_sc_hd__nor3_4) has no larger drive, size_buffer_20689 (sky130_fd_sc_hd__buf_8) put at its output
+    flow: _46929_ (sky130_fd_sc_hd__nor3_4) has no larger drive, size_buffer_20668 (sky130_fd_sc_hd__buf_8) put at its output
+    flow: sizing round 2: 1 cells drive overloaded pins
+    flow: wire6693 sized from sky130_fd_sc_hd__clkbuf_2 to sky130_fd_sc_hd__clkbuf_4
+    flow: sizing round 3: 0 cells drive overloaded pins
+    flow: 6 nets changed by the repair
+    flow: 0 nets left with antenna violations
+    flow: ss_100C_1v60 setup WNS 0.768 ns, TNS 0.000 ns
+    flow: ff_n40C_1v95 hold WNS 0.056 ns, TNS 0.000 ns
+
+The stage took 865 s, most of it in three detailed routes, since one rerouted net needed a
+diode. The sign-off on every group except the source checks, DRC, LVS and the faults, with
+``--record``, then gave::
+
+    PASS  electrical   19 of 20 items passed
+        fail pending/*: nothing fails under the pending row trigger_engine:electrical:*: remove the row
+    PASS  slack        42 of 42 items passed
+    FAIL  clocks       16 of 17 items passed
+        fail pending/port_skew/func/ss_100C_1v60/core_clk: nothing fails under the pending row trigger_engine:clocks:port_skew/func/ss_100C_1v60/core_clk: remove the row
+    PASS  goals        6 of 6 items passed
+    figures: ... cell_area_um2=5.7683e+05 ... power_mw=119.77 ... setup_slack_ns=0.3302 hold_slack_ns=0.056047
+
+Each failure is only the pending row that had listed the fixed miss, so the rows were removed.
+Port skew is 0.442 ns at ss_100C_1v60 (``header_timestamp[9]``, 0.441 ns after the mean), the
+worst slew of a data pin 0.158 ns at an SRAM write mask, and clock slew 142.7 ps at
+tt_025C_1v80. The views of this layout and its figures in ``runs/signoff.csv`` were committed in
+89193b7.
+
+Release 1.1 against the fourth layout, with counts and power from ``make power-report`` on both:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Third layout of 1.2
+     - Fourth layout of 1.2
    * - Power on the workload, tt_025C_1v80 (mW, estimate)
      - 133.2
-     - 119.7
+     - 119.8
    * - SRAMs with the 56 mW allowance / clock network / sequential / combinational (mW)
      - 84.5 / 19.9 / 17.4 / 11.4
      - 75.8 / 15.3 / 17.5 / 11.2
    * - Cell area (um2)
      - 622,019
-     - 576,726
+     - 576,829
+   * - Cells placed
+     - 49,384
+     - 47,586
    * - Clock tree ``clkbuf_16`` / ``clkbuf_8`` / ``clkbuf_4``
      - 1,547 / 20 / 0
-     - 130 / 1,182 / 323
+     - 130 / 1,186 / 324
    * - ``buf_6`` / ``buf_8``
      - 2,590 / 1,782
-     - 2,251 / 1,760
+     - 2,251 / 1,762
    * - Antenna diodes
      - 3,110
-     - 1,758
+     - 1,761
    * - Hold cells: clock tree stage, global routing, ECO
      - 636, 29, 50 (715)
      - 725, 34, 13 (772)
    * - Setup at ss_100C_1v60, ``func`` / ``shift`` (ns)
      - +0.910 / +0.192
      - +0.574 / +0.330
-   * - Hold at ff_n40C_1v95 (ns)
-     - +0.052
-     - +0.056
+   * - Hold at ff_n40C_1v95 / tt_025C_1v80 / ss_100C_1v60 (ns)
+     - +0.052 / +0.082 / +0.227
+     - +0.056 / +0.088 / +0.202
+   * - Clock latency / port skew at ss_100C_1v60 (ns)
+     - 3.75 / 0.40
+     - 4.24 / 0.44
+   * - Clock slew at the sinks, tt_025C_1v80 (ps)
+     - 106
+     - 143
 
-Not run on any layout of 1.2: the sign-off's source checks (design, bench coverage and mutants
-on the final netlist, gate-level simulation, equivalence, crossings, structure), DRC, LVS, the
-planted faults, the project's clock report, view check, scan shift simulation of the routed
-netlist and the four-state reset simulation. The views under ``views/`` and
-``runs/signoff.csv`` are still release 1.1's.
-
+The source checks, DRC, LVS and the planted faults were run on the fourth layout's dev build
+separately, and the uninterrupted ``make signoff`` of release 1.2 (release_1_2.rst) judged
+everything again on a clean build.

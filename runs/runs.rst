@@ -338,3 +338,13 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - not run
      - 576,726 (cells)
      - power_recovery.rst
+   * - fourth layout: scan chain ends as port registers, driver sizing after the ECO
+     - 4c196b6
+     - the same groups with ``--record`` (PASS but for the pending rows of the fixed misses)
+     - +0.330
+     - 0.000
+     - +0.056 (ff)
+     - 0
+     - not run
+     - 576,829 (cells)
+     - power_recovery.rst

@@ -10,7 +10,9 @@ from pathlib import Path
 
 import odb
 
-STAGES = ["9_place", "10_cts", "11_global_route", "12_detail_route", "12_eco", "13_finish"]
+STAGES = ["9_place", "10_cts", "11_global_route", "12_detail_route", "12_eco", "12_eco_size", "13_finish"]
+# Release 1.1 had no sizing stage after the ECO
+OPTIONAL_STAGES = {"12_eco_size"}
 STAGE_NAMES = {
     "1_synth": "synthesis",
     "9_place": "floorplan to placement",
@@ -18,6 +20,7 @@ STAGE_NAMES = {
     "11_global_route": "global route",
     "12_detail_route": "detail route",
     "12_eco": "eco",
+    "12_eco_size": "eco sizing",
     "13_finish": "finish",
 }
 PREFIX = "sky130_fd_sc_hd__"
@@ -165,7 +168,8 @@ def main():
 
     # Check every input first
     flow = args.build / "flow"
-    inputs = [flow / "1_synth.v"] + [flow / f"{stage}.odb" for stage in STAGES]
+    read_stages = [stage for stage in STAGES if stage not in OPTIONAL_STAGES or (flow / f"{stage}.odb").is_file()]
+    inputs = [flow / "1_synth.v"] + [flow / f"{stage}.odb" for stage in read_stages]
     inputs += [args.signoff_out / "power" / "instances.tsv", args.signoff_out / "activity" / "activity.tcl",
                args.signoff_out / "report.json", args.limits]
     macro_views = sorted((args.signoff_out / "power").glob("macro*.lib"))
@@ -190,7 +194,7 @@ def main():
     first_stage = {}
     for name in read_synthesis_names(flow / "1_synth.v"):
         first_stage[name] = "1_synth"
-    for stage in STAGES[:-1]:
+    for stage in read_stages[:-1]:
         progress(f"reading instance names of {stage}.odb")
         for name in read_names(flow / f"{stage}.odb"):
             first_stage.setdefault(name, stage)
