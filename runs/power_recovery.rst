@@ -445,6 +445,13 @@ Release 1.1 against the fourth layout, with counts and power from ``make power-r
      - 106
      - 143
 
-The source checks, DRC, LVS and the planted faults were run on the fourth layout's dev build
-separately, and the uninterrupted ``make signoff`` of release 1.2 (release_1_2.rst) judged
-everything again on a clean build.
+The groups left out above then ran on the same build (``signoff run --only
+lock,design,coverage,mutants,gatesim,equiv,rtl,structure,crossings,drc,lvs,faults``)::
+
+    PASS  lvs          11 of 11 items passed, 870 s
+    PASS  drc          3 of 3 items passed, 1994 s
+    PASS  faults       13 of 13 items passed, 433 s
+    SIGNOFF PARTIAL trigger_engine (not signed off): 12 passed; not run: bench, size, ...
+
+So every group passed on the fourth layout, in two runs. The uninterrupted ``make signoff`` of
+release 1.2 (release_1_2.rst) judged everything again in one run on a clean build.
