@@ -348,3 +348,23 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - not run
      - 576,829 (cells)
      - power_recovery.rst
+   * - uninterrupted ``make signoff`` of release 1.2, with the locked limits beside the clone
+     - 89193b7
+     - sign-off, every group (SIGNOFF PASS, 32 passed)
+     - +0.330
+     - 0.000
+     - +0.056 (ff)
+     - 0
+     - 0
+     - 576,829 (cells)
+     - release_1_2.rst
+   * - release 1.2: ``signoff run --release`` on that build
+     - 89193b7
+     - sign-off, every group (SIGNOFF PASS, 32 passed, nothing open)
+     - +0.330
+     - 0.000
+     - +0.056 (ff)
+     - 0
+     - 0
+     - 576,829 (cells)
+     - release_1_2.rst

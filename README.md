@@ -11,38 +11,37 @@ outline.
 
 ![Routed trigger engine](runs/layout.png)
 
-The design is **signed off and released as 1.1**. The uninterrupted `make signoff` of commit
-b392e9f ran from an empty build without a change or restart in 2 h 10 min and ended in
-`SIGNOFF PASS trigger_engine: 31 passed; not applicable: lock, frozen, levels`, with all seven
-of the project's own checks passing. The release run of the sign-off command on the same build
-ended in `SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with nothing
-in `signoff/pending`. The rows there now are the open items of release 1.2. The layout is that of release 1.0, rebuilt with every recorded
-figure unchanged. The table gives each target of the specification against that build (run
-record runs/release_1_1.rst). Release 1.2, a recovery of power and cell area on the same block,
-is in progress and not yet signed off (Release 1.2 below). Anyone who needs the signed-off
-build takes commit b392e9f.
+The design is **signed off and released as 1.2**, a recovery of power and cell area on the
+release 1.1 block with the same outline, pins, interface, clocks, modes and targets. The
+uninterrupted `make signoff` of commit 89193b7 ran from an empty build, in a clone with the
+locked limits beside it, without a change or restart in 3 h 6 min, and ended in
+`SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with all seven of the project's own checks passing. The release run of the
+sign-off command on the same build ended in `SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with nothing in
+`signoff/pending`. The table gives each target of the specification against that build (run
+record runs/release_1_2.rst). Anyone who needs the release 1.1 build takes commit b392e9f.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Header rate, sustained workload | 100% (80 M headers/s) | 100% | sign-off `bench`, run `workload` |
 | Trigger latency | fixed, at most 10 cycles | 8 cycles in every run, spread 0 | sign-off `bench`, all 12 runs |
-| Cells | about 36,000 (limit 72,000) | 36,916 after synthesis; 49,384 placed with scan, clock trees, buffers and repair, without taps and fill | sign-off `size`, `placement` |
+| Cells | about 36,000 (limit 72,000) | 36,943 after synthesis; 47,586 placed with scan, clock trees, buffers and repair, without taps and fill | sign-off `size`, `placement` |
 | Outline | bounding box at most 7,085,700 um2 (3,764.48 by 1,882.24 um) | 7,085,655 um2 | sign-off `goals` |
-| Setup, `func`, ss_100C_1v60, 12.5 ns, 5% OCV, 0.4 ns uncertainty | 0 or more | +0.910 ns | sign-off `slack` |
-| Setup, `shift`, ss_100C_1v60 | 0 or more | +0.192 ns | sign-off `slack` |
-| Setup at tt_025C_1v80 and ff_n40C_1v95, both modes | 0 or more | +1.264 ns and +1.706 ns (`shift`), +3.636 ns and +4.285 ns (`func`) | sign-off `slack` |
-| Hold, both modes, 50 ps uncertainty | 0 or more | +0.052 ns (ff_n40C_1v95), +0.082 ns (tt), +0.227 ns (ss) | sign-off `slack` |
+| Setup, `func`, ss_100C_1v60, 12.5 ns, 5% OCV, 0.4 ns uncertainty | 0 or more | +0.574 ns | sign-off `slack` |
+| Setup, `shift`, ss_100C_1v60 | 0 or more | +0.330 ns | sign-off `slack` |
+| Setup at tt_025C_1v80 and ff_n40C_1v95, both modes | 0 or more | +1.345 ns and +1.769 ns (`shift`), +3.570 ns and +4.263 ns (`func`) | sign-off `slack` |
+| Hold, both modes, 50 ps uncertainty | 0 or more | +0.056 ns (ff_n40C_1v95), +0.088 ns (tt), +0.202 ns (ss) | sign-off `slack` |
 | Port budgets: header in 5.6 ns, trigger out 6.8 ns, FIFO in 5.0 and out 6.2 ns, APB 10 ns | met | met | sign-off `sdc`, `slack` |
-| Skew at the port registers, `core_clk` | 0.5 ns | 0.40 ns at ss_100C_1v60 | sign-off `clocks` |
-| Clock slew at the sinks | 150 ps at tt_025C_1v80 | 106 ps | sign-off `clocks` |
+| Skew at the port registers, `core_clk` | 0.5 ns | 0.44 ns at ss_100C_1v60 | sign-off `clocks` |
+| Clock slew at the sinks | 150 ps at tt_025C_1v80 | 143 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical` |
-| Static IR drop, each SRAM at 8 mW | 3% per rail | 0.059% (1.07 mV), an estimate | sign-off `ir` |
-| Power, workload | | 133.2 mW, of which 84.5 mW in the SRAMs, an estimate | sign-off `power` |
+| Static IR drop, each SRAM at 8 mW | 3% per rail | 0.057% (1.03 mV), an estimate | sign-off `ir` |
+| Power, workload, tt_025C_1v80 | release 1.2 goal: at most 120 mW | 119.8 mW, of which 75.8 mW in the SRAMs, an estimate | sign-off `power`, `goals` |
+| Cell area without fill, decap and taps | release 1.2 goal: at most 590,000 um2 | 576,829 um2 | sign-off `goals` |
 | DRC, LVS | clean | 0 violations; LVS matches | sign-off `drc`, `lvs` |
 | Routing, antennas, power grid | met1 to met4 for signals, met5 for power, clean | clean | sign-off `routing`, `antenna`, `grid` |
-| Approved list in the routed netlist, fill and taps included | 0 instances outside | 0 of 408,196 instances, drive 12 and 16 on clock nets only | project check |
-| Utilization of the L core | 45% at RTL freeze | 47.8% routed | floorplan check |
-| Scan | 8 chains, shifted | 8 chains, 9,619 flops, shift passes | project check |
+| Approved list in the routed netlist, fill and taps included | 0 instances outside | 0 of 411,434 instances, drive 12 and 16 on clock nets only | project check |
+| Utilization of the L core | 45% at RTL freeze | 46.9% routed | floorplan check |
+| Scan | 8 chains, shifted | 8 chains, 9,628 flops, shift passes | project check |
 | Four-state reset | no control output unknown after reset | passes | project check |
 | Planted faults | each caught | 13 of 13 | sign-off `faults` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | sign-off `coverage` |
@@ -62,7 +61,7 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 |---|---|
 | `make check` | the test command: model tests, fault tests of the project's own checks, sign-off of sources (lock, design, bench, coverage, mutants), the inside testbench and the valid-term proof with their fault tests, the flow through placement with its checks, the sign-off of the bench and the placed layout, and the early sign-off; ends with a line of counts |
 | `make place` | synthesis, floorplan, macros, pins, taps, grid, scan, placement |
-| `make gds` | every stage to the GDS: clock trees, global and detailed routing, the timing ECO on the routed layout, fill |
+| `make gds` | every stage to the GDS: clock trees, global and detailed routing, the timing ECO on the routed layout, driver sizing on the ECO's extracted wires, fill |
 | `make signoff` | `make gds` and `make views`, then `signoff run signoff/trigger_engine.toml` with every group, then the project's own checks on the routed layout and the views; ends with a line of counts |
 | `make signoff-run SIGNOFF_FLAGS=--record` | the sign-off command alone, renewing `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views/` (section Hand-off views) |
@@ -75,10 +74,10 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 
 Each stage saves a database in `build/flow/` and reruns only when the content of its inputs
 changes. Make `build/` a link to a folder outside the checkout to keep results between
-checkouts. A whole `make signoff` takes about two hours on 15 cores: 37 minutes of global
-routing and repair, 25 of detailed routing, 9 of the ECO, which routes only the nets that its
-repair changed (run record runs/eco_incremental_route.rst), and 30 of the sign-off command,
-half of it the DRC. `scripts/worst_paths.tcl` lists the worst paths of a mode and corner with
+checkouts. A whole `make signoff` takes about three hours on 15 cores: 26 minutes of global routing
+and repair, 50 of detailed routing with its antenna rounds, 22 of the ECO, which routes only
+the nets that its repair changed (run record runs/eco_incremental_route.rst), 16 of the
+driver sizing after it, and 42 of the sign-off command, about half of it the DRC. `scripts/worst_paths.tcl` lists the worst paths of a mode and corner with
 the places of their ends (run record runs/worst_paths.rst).
 
 The project's own checks in `make signoff` cover what the command does not measure:
@@ -145,95 +144,68 @@ model.
 
 ## Release
 
-Release 1.1 is commit b392e9f. `make signoff` of that commit built the layout from an empty
-build and passed, and `signoff run signoff/trigger_engine.toml --release` on that build ended
-in `SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with nothing open
-(run record runs/release_1_1.rst). Against release 1.0 (commit 2e4ff87, run record
-runs/release_1_0.rst), the RTL and every input of the layout are unchanged, and 1.1 adds:
+Release 1.2 is commit 89193b7, and its layout is built from the layout inputs of commit
+4c196b6. `make signoff` of commit 89193b7 built the layout from an empty build and passed, and
+`signoff run signoff/trigger_engine.toml --release` on that build ended in
+`SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with nothing open (run record runs/release_1_2.rst). Release 1.1 is commit
+b392e9f (run record runs/release_1_1.rst), and release 1.0 is commit 2e4ff87 (run record
+runs/release_1_0.rst).
 
-- antenna figures on every signal pin of the abstract LEF, which the view check recomputes
-  from the routed layout;
-- timing models of `func` and `shift` at ss_100C_1v60 and ff_n40C_1v95, each written with its
-  corner alone loaded and committed under `views/` with a `rebuilt` entry, in place of the
-  single `func` model at ss_100C_1v60;
-- the clock report in both modes with the scan ports' registers, run by `make signoff`, and
-  integration notes whose clock and interface figures come from the release layout;
-- a specified outcome for a `LEVEL_n_WINDOW` write while the window is open, checked in the
-  bench's `sequencer` run and by a thirteenth planted fault.
-
-`make views` writes the release's views into `build/views/`: the GDS, the abstract LEF, the
-four timing models, the routed netlist, SPEF at ss_100C_1v60 and ff_n40C_1v95, the SDC of
-`func` and of `shift`, and the pin order. The LEF, the timing models and the pin order are
-committed under `views/`, and the sign-off's `rebuilt` check holds them to the built ones. The
-integration notes are doc/integration.rst.
-
-## Release 1.2, in progress
-
-Release 1.2 keeps the outline, pins, interface, clocks, modes and every target of the
-specification, and aims at 120 mW on the workload and 590,000 um2 of cells, against 133.2 mW
-and 622,019 um2 in release 1.1. Both goals stand as `[[goal]]` entries in
-`signoff/trigger_engine.toml`, which `make signoff` judges. The breakdown of release 1.1
-(runs/power_baseline.rst, made by `make power-report`) gave the reasons for the changes:
+Release 1.2 recovers power and cell area with the outline, pins, interface, clocks, modes and
+every target of the specification unchanged. Its goals, 120 mW on the workload and 590,000 um2
+of cells, stand as `[[goal]]` entries in `signoff/trigger_engine.toml`. The breakdown of release
+1.1 (runs/power_baseline.rst, made by `make power-report`) gave the reason for each change, and
+runs/power_recovery.rst records each change with its figures, failed attempts included:
 
 - Clock gates on the SRAM ports that idle most of the time (both FIFO ports, the tag read
   ports, the shadow write port), each open in the cycle of an access and the one after. The
-  SRAM views charge every clock edge whether the port is selected or not, so this saves about
-  8.6 mW on the workload, an estimate on the typical-only views (doc/plan.rst, SRAM clock
+  SRAM views charge every clock edge whether the port is selected or not, so this saves
+  8.7 mW on the workload, an estimate on the typical-only views (doc/plan.rst, SRAM clock
   gates; review SG-1 to SG-5 in doc/design_review.rst).
 - A clock tree sized to its load: `clkbuf_8` leaves of up to 20 registers within 60 um in
-  place of `clkbuf_16` leaves, and the trees behind the configuration clock gates sized down
-  by slew. At the clock tree stage on the release 1.1 placement the tree drew 13.4 mW in place
-  of 19.3 mW and the cells took 10,452 um2 less (runs/power_recovery.rst).
+  place of `clkbuf_16` leaves, and the trees behind the configuration clock gates sized by
+  slew (doc/plan.rst, Clock tree).
 - Repair margins after global routing of 30% in place of 40%, derived from the release 1.1
-  layout's estimated and extracted nets, and antenna diodes inserted only on the nets that the
-  routed wires put over a ratio (255 nets on release 1.1, which had 3,110 diodes).
+  layout's estimated and extracted nets, jumpers on the global routes, and antenna diodes only
+  on the nets that the routed wires break.
+- Scan chains restitched leaf by leaf at the clock tree stage, which halved that stage's hold
+  cells.
+- In the ECO, port registers clocked later where the tree reaches them well before its mean,
+  and a stage after the ECO that sizes up the drivers that the extracted wires overload.
 
-Later changes, each from a miss of the layout before:
-
-- The scan chains are restitched leaf by leaf at the clock tree stage, which cut the stage's
-  hold cells from 1,422 to 739 (818 to 165 on scan inputs).
-- Jumpers on the global routes before any diode, and diodes only on the nets that the routed
-  wires break.
-- The trees behind the configuration clock gates are sized to 0.16 ns of slew at
-  ss_100C_1v60, and the ECO clocks later, on the extracted wires, the port registers that the
-  tree reaches well before its mean.
-
-| Layout | Commit | Power (mW) | Cell area (um2) | Setup / hold (ns) | Sign-off on the finished layout |
-|---|---|---|---|---|---|
-| release 1.1 | b392e9f | 133.2 | 622,019 | +0.192 / +0.052 | SIGNOFF PASS |
-| first of 1.2 | 7bec519 | 119.16 | 578,450 | +0.215 / +0.052 | every group but sources, DRC, LVS and faults: clocks failed (port skew 0.607 ns, clock slew 159.5 ps) |
-| second of 1.2 | af4e99d | 119.55 | 576,430 | +0.330 / +0.055 | same groups: clocks failed (port skew 0.531 ns, clock slew 221.9 ps), electrical failed (one register's data net) |
-| third of 1.2, the ECO redone | c95e918 | 119.73 | 576,726 | +0.330 / +0.056 | same groups: clocks failed (port skew 0.531 ns on one register), electrical failed (one repair buffer of the ECO) |
-
-Release 1.1 against the third layout of 1.2, from the sign-off figures and `make power-report`
-on each build (power at tt_025C_1v80 on the workload, an estimate on the SRAMs' views):
-
-| Figure | Release 1.1 | 1.2, third layout |
+| Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Power, total (mW) | 133.2 | 119.7 |
+| Power, total (mW, tt_025C_1v80, workload, estimate) | 133.2 | 119.8 |
 | of which SRAMs, with the 56 mW allowance | 84.5 | 75.8 |
 | of which clock network | 19.9 | 15.3 |
 | of which sequential | 17.4 | 17.5 |
 | of which combinational | 11.4 | 11.2 |
-| Cell area (um2) | 622,019 | 576,726 |
-| Cells placed | 49,384 | 47,576 |
-| Clock tree buffers (`clkbuf_16` / `clkbuf_8` / `clkbuf_4`) | 1,547 / 20 / 0 | 130 / 1,182 / 323 |
-| `buf_6` / `buf_8` | 2,590 / 1,782 | 2,251 / 1,760 |
-| Antenna diodes | 3,110 | 1,758 |
+| Cell area (um2) | 622,019 | 576,829 |
+| Cells placed | 49,384 | 47,586 |
+| Clock tree buffers (`clkbuf_16` / `clkbuf_8` / `clkbuf_4`) | 1,547 / 20 / 0 | 130 / 1,186 / 324 |
+| `buf_6` / `buf_8` | 2,590 / 1,782 | 2,251 / 1,762 |
+| Antenna diodes | 3,110 | 1,761 |
 | Hold cells (`dlygate4sd3_1`) | 715 | 772 |
 | Setup, `func` / `shift`, ss_100C_1v60 (ns) | +0.910 / +0.192 | +0.574 / +0.330 |
-| Hold, ff_n40C_1v95 / tt / ss (ns) | +0.052 / +0.082 / +0.227 | +0.056 / +0.088 / +0.203 |
-| Clock latency, ss_100C_1v60 (ns) | 3.75 | 4.24 |
-| Port skew, ss_100C_1v60 (ns) | 0.40 | 0.53 (bound 0.5) |
-| Clock slew at the sinks, tt_025C_1v80 (ps) | 106 | 143 |
+| Setup, `func` / `shift`, ff_n40C_1v95 (ns) | +4.285 / +1.706 | +4.263 / +1.769 |
+| Hold, ff_n40C_1v95 / tt_025C_1v80 / ss_100C_1v60, both modes (ns) | +0.052 / +0.082 / +0.227 | +0.056 / +0.088 / +0.202 |
+| Clock latency at the registers, ss_100C_1v60 (ns) | 3.75 | 4.24 |
+| Port skew, ss_100C_1v60 (ns) | 0.40 | 0.44 (limit 0.5) |
+| Clock slew at the sinks, tt_025C_1v80 (ps) | 106 | 143 (limit 150) |
+| IR drop, `VPWR` (estimate) | 0.059% | 0.057% |
 
-Power is the sign-off's figure on the workload at tt_025C_1v80, an estimate on the SRAMs'
-typical-only views, and setup and hold are the worst of both modes and every corner (run record
-runs/power_recovery.rst). Both goals were met on every layout of 1.2. The release is not signed
-off: the clock check and the electrical check still fail, and DRC, LVS, the source checks and
-the planted faults have not run on a 1.2 layout.
+Power is the sign-off's figure on the workload, and the split by class and the counts come from
+`make power-report` on each build. Setup in `func` at ss_100C_1v60 gave up 0.336 ns. Its worst
+path runs from `fifo_rd_en` to the FIFO's output register, through a hold delay cell of
+1.13 ns at the input that hold repair put there at the clock tree stage. Why that stage needed
+it was not traced. Setup in `shift` gained 0.138 ns. Hold cells grew by 57, since the smaller leaves spread the register
+latency. `make views` writes the release's views into `build/views/`: the GDS, the abstract
+LEF, the four timing models, the routed netlist, SPEF at ss_100C_1v60 and ff_n40C_1v95, the SDC
+of `func` and of `shift`, and the pin order. The LEF, the timing models and the pin order are
+committed under `views/`, and the sign-off's `rebuilt` check holds them to the built ones. The
+integration notes (doc/integration.rst) were read again from the 1.2 layout.
 
-## Where things are## Where things are
+## Where things are
 
 | Folder | Contents |
 |---|---|
@@ -256,7 +228,9 @@ checks moved to E4 (design review R3-1), the always-zero bit of the event type l
 copies (run record signoff_second.rst), and the read port of the tag macros no longer waits
 for compares (run record grt_read_port_paths.rst). From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and CI runs coverage and mutants on every
-landing. The outline that 45% utilization gave is in doc/plan.rst, section Sizes:
+landing. Release 1.2 changed the RTL once after the freeze, with the power breakdown of release
+1.1 as its reason: the SRAM wrappers gained their port clock gates (commit bbb6b13, design
+review SG-1 to SG-5). The outline that 45% utilization gave is in doc/plan.rst, section Sizes:
 3,764.48 by 1,882.24 um, a bounding box of 7.086 mm2 and an L of 5.314 mm2.
 
 ## What is closed and what is open
@@ -266,7 +240,8 @@ reference model and its cases, every unit at full size, the testbench with its t
 and the inside testbench around it, the approved cell list, the constraints for both modes,
 the flow from synthesis to the GDS with an incremental timing ECO, the hand-off views and
 their check, the integration notes, and the planted faults that the sign-off judges. CI
-(`make check`) passed all 17 checks in 17 minutes on a clean clone of commit b392e9f.
+(`make check`) passed all 17 checks in 24 minutes on a clean clone of commit 02ff95a, run by
+`.ci/run` with an empty home folder.
 
 Sign-off runs, in order (run table runs/runs.rst):
 
@@ -279,6 +254,10 @@ Sign-off runs, in order (run table runs/runs.rst):
 | release, on the seventh's build after `--record` | 2e4ff87 | SIGNOFF PASS, 32 passed, nothing open | runs/release_1_0.rst |
 | uninterrupted `make signoff` for release 1.1 | b392e9f | SIGNOFF PASS, 31 passed (lock not applicable without the locked limits beside the clone), record 19 of 19, faults 13 of 13; the project's 7 checks pass | runs/release_1_1.rst |
 | release 1.1, on that build | b392e9f | SIGNOFF PASS, 32 passed, nothing open | runs/release_1_1.rst |
+| release 1.2 layouts one to three, every group but sources, DRC, LVS and faults | 7bec519, af4e99d, c95e918 | SIGNOFF FAIL: clocks (port skew), electrical on the second and third | runs/power_recovery.rst |
+| release 1.2, fourth layout, in two partial runs with `--record` | 4c196b6 | every group passed | runs/power_recovery.rst |
+| uninterrupted `make signoff` for release 1.2, with the locked limits beside the clone | 89193b7 | SIGNOFF PASS, 32 passed (lock judged), record 19 of 19, faults 13 of 13; the project's 7 checks pass | runs/release_1_2.rst |
+| release 1.2, on that build | 89193b7 | SIGNOFF PASS, 32 passed, nothing open | runs/release_1_2.rst |
 
 The sixth run's clock miss came from two gated configuration registers at the ends of scan
 chains, and commit c061ea4 keeps such registers off the chain ends. The seventh run missed
@@ -288,11 +267,8 @@ was run again on it, with the release bars.
 
 Open and weak points:
 
-- Release 1.2 is not signed off (Release 1.2 above). The clock check failed on all three of
-  its layouts, DRC, LVS and the planted faults have not run on either, its views under `views/`
-  are still those of release 1.1, and the integration notes' clock, interface and antenna
-  figures are still those of the release 1.1 layout. `runs/signoff.csv` holds the release 1.1
-  figures, which a 1.2 layout moves past the record's 2%.
+- The power goal of release 1.2 is met with 0.2 mW to spare and rests on the SRAMs'
+  typical-only views, so it is an estimate.
 - The tag table's write ports stay free-running although they idle in 47% (word 3) and 81%
   (words 0 to 2) of the workload's cycles, because the locked inside testbench's collision
   monitor counts their clock's edges (design review SG-1). That is 6.4 mW of the views' clock
@@ -304,22 +280,24 @@ Open and weak points:
   register mean at the global-route estimate, and a pin more than 300 um from its nearest
   leaf needs a second buffer. The bound of 0.5 ns is the plan's own, not a sign-off check.
 - The clock tree's latency grew from 3.75 to 4.24 ns at ss_100C_1v60 in the sign-off's terms,
-  and the power goal is met with under 1 mW to spare.
-- The uninterrupted run of release 1.1 judged no lock, because its clone had no locked limits
-  beside it. Its release run, on the same build, judged it and passed.
+  and the port skew from 0.40 to 0.44 ns of its 0.5 ns limit. The FIFO read-port clock gates
+  capture `fifo_rd_en` 0.67 ns before the register mean, which the clock report shows and the
+  sign-off's port skew, taken over registers, does not count.
+- The ECO's repair sees no parasitics on the nets that it creates (EST-0027), so the sizing
+  stage after it catches what that leaves. It sizes and buffers drivers only, and a miss that
+  needs a buffer along a wire would stay for the sign-off to find.
 - The timing models' setup and hold values do not follow the input slew, and their
   clock-to-output tables do not follow the clock slew. Whether OpenROAD's antenna checker adds
   a block pin's partial metal areas to the chip's metal was not tested. Whether a placer uses
   the OVERLAP shape to put cells in the notch has not been tried. The view check does not read
   the GDS, which the sign-off's DRC and LVS judge.
-- Setup slack in `shift` is the smallest: +0.192 ns from `apb_rst_n` through the reset
-  bypass to `apb_pready`. Moving the APB handshake pins beside `apb_rst_n` raised it to
+- Setup slack in `shift` is the smallest: +0.330 ns (+0.192 ns in release 1.1) from
+  `apb_rst_n` through the reset bypass to `apb_pready`. Moving the APB handshake pins beside `apb_rst_n` raised it to
   +0.533 ns in the trial but spread the `apb_clk` tree (clock slew 139.7 ps against 150), so
   the pin order was kept (run record runs/worst_paths.rst).
-- Global routing with its repair takes 37 minutes, the longest stage. Its log shows a large
-  repair of slew with the 40% margin on the routed parasitics (9,256 slew misses, 8,353 cells
-  resized and 1,966 buffers in the sixth sign-off's run), but the time of each step was not
-  measured, and the margin has not been revisited.
+- Detailed routing with its antenna rounds is now the longest stage (50 minutes, against 25 in
+  release 1.1), because the diodes that release 1.2 inserts only after routing take up to three
+  more routing passes. The time of each pass was not measured separately.
 - The outline is fixed at 1,882.24 um of height, two rows short of 45% for the final
   netlist (doc/plan.rst, Sizes).
 - The sign-off's DRC does not check density, and the SRAM insides are black boxes to DRC and
