@@ -15,9 +15,9 @@ The design is **signed off and released as 1.2**, a recovery of power and cell a
 release 1.1 block with the same outline, pins, interface, clocks, modes and targets. The
 uninterrupted `make signoff` of commit 89193b7 ran from an empty build, in a clone with the
 locked limits beside it, without a change or restart in 3 h 6 min, and ended in
-`SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with all seven of the project's own checks passing. The release run of the
-sign-off command on the same build ended in `SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with nothing in
-`signoff/pending`. The table gives each target of the specification against that build (run
+`SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with all seven of
+the project's own checks passing. The release run of the sign-off command on the same build
+ended in the same verdict, with nothing in `signoff/pending`. The table gives each target of the specification against that build (run
 record runs/release_1_2.rst). Anyone who needs the release 1.1 build takes commit b392e9f.
 
 | Target | Specification | Measured | Run |
@@ -147,9 +147,9 @@ model.
 Release 1.2 is commit 89193b7, and its layout is built from the layout inputs of commit
 4c196b6. `make signoff` of commit 89193b7 built the layout from an empty build and passed, and
 `signoff run signoff/trigger_engine.toml --release` on that build ended in
-`SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with nothing open (run record runs/release_1_2.rst). Release 1.1 is commit
-b392e9f (run record runs/release_1_1.rst), and release 1.0 is commit 2e4ff87 (run record
-runs/release_1_0.rst).
+`SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels`, with nothing open
+(run record runs/release_1_2.rst). Release 1.1 is commit b392e9f (run record
+runs/release_1_1.rst), and release 1.0 is commit 2e4ff87 (run record runs/release_1_0.rst).
 
 Release 1.2 recovers power and cell area with the outline, pins, interface, clocks, modes and
 every target of the specification unchanged. Its goals, 120 mW on the workload and 590,000 um2
@@ -168,8 +168,8 @@ runs/power_recovery.rst records each change with its figures, failed attempts in
 - Repair margins after global routing of 30% in place of 40%, derived from the release 1.1
   layout's estimated and extracted nets, jumpers on the global routes, and antenna diodes only
   on the nets that the routed wires break.
-- Scan chains restitched leaf by leaf at the clock tree stage, which halved that stage's hold
-  cells.
+- Scan chains restitched leaf by leaf at the clock tree stage, which cut that stage's hold
+  cells from 1,422 to 739 on the new tree.
 - In the ECO, port registers clocked later where the tree reaches them well before its mean,
   and a stage after the ECO that sizes up the drivers that the extracted wires overload.
 
@@ -198,8 +198,8 @@ Power is the sign-off's figure on the workload, and the split by class and the c
 `make power-report` on each build. Setup in `func` at ss_100C_1v60 gave up 0.336 ns. Its worst
 path runs from `fifo_rd_en` to the FIFO's output register, through a hold delay cell of
 1.13 ns at the input that hold repair put there at the clock tree stage. Why that stage needed
-it was not traced. Setup in `shift` gained 0.138 ns. Hold cells grew by 57, since the smaller leaves spread the register
-latency. `make views` writes the release's views into `build/views/`: the GDS, the abstract
+it was not traced. Setup in `shift` gained 0.138 ns. Hold cells grew by 57: 89 more at the
+clock tree stage (725 against 636), 5 more after global routing and 37 fewer in the ECO. `make views` writes the release's views into `build/views/`: the GDS, the abstract
 LEF, the four timing models, the routed netlist, SPEF at ss_100C_1v60 and ff_n40C_1v95, the SDC
 of `func` and of `shift`, and the pin order. The LEF, the timing models and the pin order are
 committed under `views/`, and the sign-off's `rebuilt` check holds them to the built ones. The
@@ -292,9 +292,10 @@ Open and weak points:
   the OVERLAP shape to put cells in the notch has not been tried. The view check does not read
   the GDS, which the sign-off's DRC and LVS judge.
 - Setup slack in `shift` is the smallest: +0.330 ns (+0.192 ns in release 1.1) from
-  `apb_rst_n` through the reset bypass to `apb_pready`. Moving the APB handshake pins beside `apb_rst_n` raised it to
-  +0.533 ns in the trial but spread the `apb_clk` tree (clock slew 139.7 ps against 150), so
-  the pin order was kept (run record runs/worst_paths.rst).
+  `apb_rst_n` through the reset bypass to `apb_pready`. In a trial on release 1.0, moving the
+  APB handshake pins beside `apb_rst_n` raised it to +0.533 ns but spread the `apb_clk` tree
+  (clock slew 139.7 ps against 150), so the pin order was kept (run record
+  runs/worst_paths.rst).
 - Detailed routing with its antenna rounds is now the longest stage (50 minutes, against 25 in
   release 1.1), because the diodes that release 1.2 inserts only after routing take up to three
   more routing passes. The time of each pass was not measured separately.
