@@ -292,7 +292,7 @@ Open and weak points:
   the OVERLAP shape to put cells in the notch has not been tried. The view check does not read
   the GDS, which the sign-off's DRC and LVS judge.
 - Setup slack in `shift` is the smallest: +0.330 ns (+0.192 ns in release 1.1) from
-  `apb_rst_n` through the reset bypass to `apb_pready`. In a trial on release 1.0, moving the
+  `apb_rst_n` through the reset bypass to `apb_pready`. In an earlier trial, moving the
   APB handshake pins beside `apb_rst_n` raised it to +0.533 ns but spread the `apb_clk` tree
   (clock slew 139.7 ps against 150), so the pin order was kept (run record
   runs/worst_paths.rst).
