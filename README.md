@@ -240,7 +240,7 @@ reference model and its cases, every unit at full size, the testbench with its t
 and the inside testbench around it, the approved cell list, the constraints for both modes,
 the flow from synthesis to the GDS with an incremental timing ECO, the hand-off views and
 their check, the integration notes, and the planted faults that the sign-off judges. CI
-(`make check`) passed all 17 checks in 24 minutes on a clean clone of commit 02ff95a, run by
+(`make check`) passed all 17 checks in 18 minutes on a clean clone of commit a55e154, run by
 `.ci/run` with an empty home folder.
 
 Sign-off runs, in order (run table runs/runs.rst):
