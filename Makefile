@@ -278,3 +278,6 @@ valid-term-proof:
 test-valid-term-proof:
 	cd tests/cases && sby -f -d $(abspath $(SIM_OUT))/valid_term_scan_free counter_valid_terms.sby scan_free; \
 		status=$$?; test $$status -eq 2 && echo "PASS the proof fails with scan_mode free"
+
+# Functional ECOs on the finished layout
+include eco.mk

@@ -441,10 +441,29 @@ edge t + 8. In cycle numbers, a header presented in cycle n gives its pulse in c
 The latency is exactly 8 cycles for every trigger, whatever the conditions, levels and
 prescalers. A timeout event of cycle n gives its pulse in cycle n + 8 too.
 
+**Forced pulses.** A write to ``FORCE_TRIGGER`` makes ``trig_out[n]`` pulse once for each bit
+n of [3:0] written as 1, whatever ``SEQ_CONTROL``, the sequencer's level and window and the
+prescalers hold. Bits written as 0 and bits [31:4] have no effect, so a write of 0 does
+nothing. Let w be the ``core_clk`` edge at which the core domain performs the write, which is
+the edge at which a written configuration register takes its new value. The forced pulse is in
+the cycle that begins at edge w. In simulation, where each synchronizer takes exactly two
+edges, w is the fourth ``core_clk`` edge after the ``apb_clk`` edge at which the slave takes
+the transfer. In silicon the request synchronizer can take one edge more.
+
+A forced pulse is not a level pulse. The prescaler does not count it, the sequencer does not
+see it, and it neither restarts nor advances the sequence. A sequenced pulse on the same output
+in the same cycle gives one pulse, and the prescaler counts the level pulse as it would
+without the write. A forced pulse needs the core domain out of reset: if ``core_rst_n`` is low
+at edge w, or falls before it, the write has no effect. The header and timeout trigger
+latency above is unchanged by forced pulses.
+
+Release 1.2 has no forced pulses: its address 0x044 reads 0 and ignores writes.
+
 Summary FIFO
 ------------
 
-When any ``trig_out`` bit pulses, one 64-bit record is pushed in that same cycle. The records
+When any ``trig_out`` bit pulses, sequenced or forced, one 64-bit record is pushed in that
+same cycle. The records
 let you check the triggers against a software emulation of the captured trace (STAR EMC
 Requirements Document, section 6.4, Level 0 summary data). The reference model in model/ is
 such an emulation.
@@ -473,6 +492,14 @@ such an emulation.
 
 Side, tag and latency come from the header event when a header-lane condition is in the fired
 vector, else from the timeout event, whose latency field is its age in ticks.
+
+A cycle with a sequenced pulse gives the record above, with the forced bits of that cycle
+added to the trigger mask. A cycle with forced pulses alone gives a record whose trigger mask
+holds the forced bits and whose bits 59:0 are all 0. Software can tell the two apart by the
+fired vector: a sequenced pulse needs a level to complete, which needs a B, a fired condition
+of the level's ``MASK_B``, and that condition is in the record's fired vector, so a sequenced
+record never has a fired vector of 0. A forced record is pushed, dropped at a full FIFO and
+counted in ``OVERFLOW_COUNT`` like any other. Release 1.2 pushes no forced records.
 
 The FIFO holds 256 records. A push when it holds 256 is dropped, even if a pop takes place in
 the same cycle, and ``OVERFLOW_COUNT`` counts it. ``FIFO_LEVEL`` counts the records pushed and
@@ -514,7 +541,8 @@ Global registers
    * - 0x000
      - ``IDENTIFICATION``
      - RO
-     - [31:16] 0x5447, [15:8] ``NUM_CONDITIONS``, [7:0] revision 0x01
+     - [31:16] 0x5447, [15:8] ``NUM_CONDITIONS``, [7:0] revision 0x02 (release 1.2:
+       0x01)
    * - 0x004
      - ``STATUS``
      - RO
@@ -567,6 +595,11 @@ Global registers
      - ``FIFO_LEVEL``
      - RO
      - [8:0] records held, 0 to 256
+   * - 0x044
+     - ``FORCE_TRIGGER``
+     - WO
+     - [3:0] 1 pulses ``trig_out[n]`` once, reads 0 (Prescalers and trigger outputs).
+       Release 1.2 lacks it: the address reads 0 and ignores writes.
 
 RC registers are read-only counters that a write of any value clears. A write and a count in
 the same cycle leave 0.
@@ -717,3 +750,31 @@ Requests that meet on one resource
        performed after it (Clocks and resets).
    * - APB transfer across an APB reset
      - Abandoned. A write already taken by the core side takes effect.
+   * - Forced and sequenced pulse on one output in one cycle
+     - One pulse and one record. The record is the sequenced one with the forced bits added
+       to its mask. The prescaler counts the level pulse as without the write. Release 1.2
+       has no forced pulses.
+   * - Forced pulses alone in a cycle
+     - One record with the forced bits as its mask and bits 59:0 at 0. Release 1.2 has
+       none.
+   * - Forced push at a full FIFO
+     - Dropped and counted in ``OVERFLOW_COUNT``, as a sequenced push. Release 1.2 has no
+       forced pushes.
+   * - ``FORCE_TRIGGER`` write during the clear walk
+     - Performed: the pulse and its record come as outside the walk. Release 1.2 ignores the
+       write.
+   * - ``FORCE_TRIGGER`` write across a core reset
+     - No pulse and no record unless ``core_rst_n`` is high at edge w and in the cycle
+       before it. A transfer refused with ``apb_pslverr`` has no effect. Release 1.2
+       ignores the write.
+   * - ``FORCE_TRIGGER`` write across an APB reset
+     - A write already taken by the core side pulses as usual, although the APB transfer is
+       abandoned. Release 1.2 ignores the write.
+   * - ``FORCE_TRIGGER`` write of 0
+     - No effect. Release 1.2 ignores every write.
+   * - ``FORCE_TRIGGER`` and ``PRESCALE_n`` or ``SEQ_CONTROL`` written at one time
+     - Cannot happen in one cycle: the core domain performs one access at a time, and
+       transfers are at least 6 ``apb_clk`` cycles apart. A forced pulse leaves the prescaler
+       count and the sequence as they are, and a ``PRESCALE_n`` or ``SEQ_CONTROL`` write
+       changes nothing of a forced pulse, in whatever order they come. Release 1.2 has no
+       forced pulses.

@@ -762,3 +762,68 @@ the successor is clocked later than its predecessor, often a configuration regis
 clock gate next to a free-running register. The chains are stitched by location before the
 tree exists, so the clock tree stage restitches them leaf by leaf (see Test), which leaves a
 skew only on the links between leaves.
+
+Forced trigger ECO
+------------------
+
+Release 1.3 adds ``FORCE_TRIGGER`` (interface specification, Prescalers and trigger outputs)
+to the signed-off release 1.2 layout as a functional ECO. The RTL, constraints and flow of
+release 1.2 stay as they are, so that make rebuilds its database exactly. The change is a set
+of patches in eco/force_trigger/, which make applies to a copy of the sources, and a script
+that edits the finished 1.2 database.
+
+The RTL change adds no register. The write is decoded from the register bus registers that
+every unit already reads (``reg_write``, ``global_select``, ``reg_offset`` and
+``reg_wdata[3:0]``), gated by the core reset, and the result loads the ``trig_out`` registers
+one edge later, which is the edge at which a written configuration register takes its value.
+So no flop joins a scan chain, the clock tree keeps its sinks, and the new paths are ordinary
+single-cycle ``core_clk`` paths that need no constraint of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Change
+   * - ``config_registers``
+     - ``force_pulse[3:0]`` = ``reg_wdata[3:0]`` when a global write to offset 0x11 is on the
+       bus and the core reset is low. The revision field of ``IDENTIFICATION`` becomes 0x02.
+   * - ``trigger_prescaler``
+     - The ``trig_out`` register loads ``trig_next`` OR ``force_pulse[n]``. The count logic
+       still sees only the level pulse.
+   * - ``summary_fifo``
+     - The trigger mask and the push request take ``trig_next`` OR ``force_pulse``. Bits 59:0
+       of the record are 0 unless some ``trig_next`` bit is 1.
+
+The netlist patch follows the RTL change gate for gate, at register outputs and at the pins
+that the change feeds, so that it needs no knowledge of how synthesis built the logic in
+between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - New logic
+     - Connected to
+   * - Decode of offset 0x11 with ``reg_write``, ``global_select`` and the core reset (nor4,
+       and4, and3b)
+     - ``force_write``
+   * - One a21o for each output
+     - The D pin of each ``trig_out`` register, and the record's mask pins at the high FIFO
+       macro: old net OR (``force_write`` AND ``reg_wdata[n]``)
+   * - OR of ``trig_next[3:0]`` (or4)
+     - ``sequenced``
+   * - 60 and2
+     - Record pins 59:0 of both FIFO macros: old net AND ``sequenced``
+   * - ``force_write`` AND any of ``reg_wdata[3:0]`` (or4, and2), and the FIFO's full term
+       from ``level_count[8]`` and ``popped``
+     - The push net (old push OR forced push that finds room) and the D pin of
+       ``fifo_overflow`` (old OR forced push that finds the FIFO full)
+   * - Decode of offset 0 with ``global_select`` and the core reset (nor4, nor2, and4b)
+     - The D pins of ``global_rdata[1:0]``, which change the revision from 0x01 to 0x02
+
+The script places each new cell in the free sites beside its loads, legalizes only the new
+cells, routes the changed nets incrementally, repairs antennas, refills, extracts both corners,
+repairs slew, capacitance and timing on the changed nets alone (every other net and cell is
+held with ``set_dont_touch``), and then sizes the drivers that the extracted wires overload,
+as the base flow does after its own ECO. The clock tree is not touched.

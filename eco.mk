@@ -1,0 +1,64 @@
+# Functional ECO: the forced trigger on the finished release 1.2 layout
+
+ECO_NAME := force_trigger
+ECO_PATCHES := eco/$(ECO_NAME)
+ECO_BUILD := $(BUILD)/$(ECO_NAME)
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_CONFIG := signoff/trigger_engine_force.toml
+ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null || find rtl tb model tests -type f) \
+	design.json
+
+.PHONY: eco-sources eco-synth eco-flow eco-gds eco-views eco-check-views eco-signoff-run eco-clock-report \
+	test-model-force signoff-ci-force eco-check-cells eco-check-floorplan eco-scan-sim eco-reset-x-sim \
+	eco-inside-bench
+
+# Patched copy of the RTL, model and testbench, and its design description
+eco-sources: $(ECO_BUILD)/sources.done
+
+$(ECO_BUILD)/sources.inputs: FORCE
+	@$(HASH) $@ scripts/apply_eco.py $(wildcard $(ECO_PATCHES)/*.patch) $(sort $(ECO_SOURCES))
+
+$(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.inputs
+	$(PYTHON) scripts/apply_eco.py $(ECO_PATCHES) --out $(ECO_BUILD)
+	touch $@
+
+ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))')
+
+# The patched RTL through the base synthesis script, the netlist that equivalence compares with
+eco-synth: $(ECO_FLOW)/1_synth.v
+
+$(ECO_FLOW)/1_synth.inputs: $(ECO_BUILD)/sources.done $(KIT_DIR)/kit.done FORCE
+	@$(HASH) $@ flow/scripts/1_synth.tcl $(ECO_BUILD)/design.json $(wildcard $(ECO_BUILD)/src/rtl/*.sv) \
+		$(KIT_DIR)/approved_ss_100C_1v60.lib $(KIT_DIR)/approved_cells.txt $(SETTING_VALUES) --value "TOP=$(TOP)"
+
+$(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.inputs
+	RTL_FILES="$(ECO_RTL)" OUT_DIR=$(ECO_FLOW) $(RUN) 1_synth --out $(ECO_FLOW) -- $(YOSYS) -c flow/scripts/1_synth.tcl
+
+# The ECO script on the finished release 1.2 database and its extracted parasitics
+eco-flow: $(ECO_FLOW)/$(ECO_NAME).odb
+
+$(ECO_FLOW)/$(ECO_NAME).inputs: $(FLOW_OUT)/13_finish.odb FORCE
+	@$(HASH) $@ $(ECO_PATCHES)/$(ECO_NAME).tcl $(FLOW_OUT)/13_finish.odb $(call stage_libs,13_finish) \
+		flow/lib/eco.tcl flow/lib/sizing.tcl flow/lib/extract.tcl flow/lib/repair.tcl $(SDC_FILE) $(KIT_VIEWS) \
+		$(BACK_VALUES)
+
+$(ECO_FLOW)/$(ECO_NAME).odb: $(ECO_FLOW)/$(ECO_NAME).inputs
+	START_DIR=$(FLOW_OUT) OUT_DIR=$(ECO_FLOW) $(RUN) $(ECO_NAME) --out $(ECO_FLOW) -- taskset -c $(ROUTE_CPUS) \
+		stdbuf -oL -eL $(OPENROAD) -no_init -no_splash -exit $(ECO_PATCHES)/$(ECO_NAME).tcl
+
+eco-gds: $(ECO_FLOW)/$(TOP).gds
+
+$(ECO_FLOW)/gds.inputs: $(ECO_FLOW)/$(ECO_NAME).odb FORCE
+	@$(HASH) $@ flow/scripts/stream.py $(ECO_FLOW)/$(ECO_NAME).def $(KIT_DIR)/tech.lef $(KIT_DIR)/cells.lef
+
+$(ECO_FLOW)/$(TOP).gds: $(ECO_FLOW)/gds.inputs
+	$(RUN) gds --out $(ECO_FLOW) -- $(KLAYOUT) -zz -r flow/scripts/stream.py -rd def_file=$(ECO_FLOW)/$(ECO_NAME).def \
+		-rd kit_dir=$(KIT_DIR) -rd top=$(TOP) -rd out_file=$@
+
+# Reference model tests on the patched model
+test-model-force: $(ECO_BUILD)/sources.done
+	$(PYTHON) -m pytest $(ECO_BUILD)/src/model -q -p no:cacheprovider
+
+# Sign-off groups of the ECO that need only the sources
+signoff-ci-force: $(ECO_BUILD)/sources.done
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_force
