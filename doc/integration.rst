@@ -579,34 +579,61 @@ The chip's sign-off must cover the following.
 Hand-off views
 --------------
 
-``make views`` writes the views of the finished layout into ``build/views``. The LEF, the
-timing models, the SDC and the pin order name in their first lines the commit of the layout
-that they were built from. ``make check-views`` holds them to each other, to the RTL and to
-the routed layout.
+``make views`` writes the views of the finished layout (``build/flow/13_finish.odb``) into
+``build/views``. The LEF, the timing models, the SDC and the pin order name in their first
+lines the last commit that changed an input of the layout. The LEF, the four timing models and
+the pin order are also committed under ``views/``, and the sign-off's ``rebuilt`` check holds
+them to the ones just built, so they must be copied again whenever the layout changes.
+``make check-views`` holds the views to each other, to the RTL and to the routed layout, and
+``make test-check-views`` shows it rejecting 20 damaged views and an undeclared unread input.
+The view check does not read the GDS, which the sign-off's DRC and LVS judge.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Use
    * - GDS
+     - ``trigger_engine.gds``
      - the layout with the kit's cell and SRAM layouts streamed in
    * - Abstract LEF
-     - the pins with their antenna figures, with the L given as an OVERLAP obstruction, for
-       your placement and routing
+     - ``trigger_engine.lef``
+     - SIZE of the bounding box, the L as an OVERLAP obstruction, obstructions on li1 to met4
+       inside the L, signal pins on their edges with their antenna figures, and ``VPWR`` and
+       ``VGND`` as the met5 straps, for your placement and routing
    * - Liberty, four models
+     - ``trigger_engine_MODE_CORNER.lib``
      - timing models of ``func`` and ``shift`` at ss_100C_1v60 and ff_n40C_1v95
    * - Netlist
+     - ``trigger_engine.v``
      - the routed netlist with fill and taps, for gate-level simulation and flat timing. It
        has no supply pins, so your LVS netlist must join the cells' ``VPWR`` and ``VGND`` to
        the block's supplies.
    * - SPEF, ss and ff
-     - the block's extracted parasitics for flat timing at the slow and fast corners
+     - ``trigger_engine_ss_100C_1v60.spef``, ``trigger_engine_ff_n40C_1v95.spef``
+     - the block's parasitics, extracted with the kit's maximum and minimum rules, for flat
+       timing at the slow and fast corners
    * - SDC, one for each mode
-     - the block's own constraints for ``func`` and ``shift``
+     - ``trigger_engine_func.sdc``, ``trigger_engine_shift.sdc``
+     - the block's own constraints for ``func`` and ``shift``, with every value resolved, for
+       use with the netlist
    * - Pin order table
-     - every port with its direction, side, layer and pin centre, clockwise around the L, so
-       that the header pins follow the order above
+     - ``trigger_engine_pins.txt``
+     - every port with its direction, side, layer and pin centre in um, clockwise around the
+       L, so that the header pins follow the order above
+
+The notch is left free for the front end's cells and routing. No obstruction reaches into it,
+and each pin is cleared by its layer's spacing so that it can be reached from outside the
+block. met5 carries only the block's straps, which are its supply pins, so your straps can join
+them. The kit's technology LEF defines no OVERLAP layer. Add ``LAYER OVERLAP TYPE OVERLAP ;
+END OVERLAP`` to your copy, otherwise a reader warns and keeps only the routing obstructions.
+Whether a placer uses the OVERLAP shape to put cells in the notch has not been tried.
+
+The SDC of each mode is the block's own, read on the routed layout and written out resolved.
+Its port delays count from a register clock pin that carries the mean clock arrival, so they are
+meant for the block's netlist and SPEF, not for a chip that times the block by its Liberty
+model.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -636,7 +663,11 @@ setup and hold against the clock pin for every input and a clock-to-output table
 output. ``write_timing_model`` leaves out input-slew tables: setup and hold are single values
 taken at an ideal input slew, and the clock-to-output tables are indexed by load alone, so
 the slew of your driver at an input and the slew of your clock at the clock pin are not
-modelled. Arcs through the SRAMs rest on their typical-only timing and are estimates. For a
+modelled. The clock insertion delay is given as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin. The inputs that no logic reads have no arcs
+(``apb_paddr[1:0]``, ``apb_penable`` and 13 header bits, listed in
+``signoff/trigger_engine.toml``), and neither do ``scan_en`` and ``scan_mode``, which ``func``
+holds at 0. Arcs through the SRAMs rest on their typical-only timing and are estimates. For a
 hold check with margin to spare, or where a port's slack at your level is small, time the
 block flat from the netlist, the SPEF and the SDC instead.
 

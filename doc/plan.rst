@@ -624,6 +624,80 @@ restitches each chain so that the flops of one leaf clock net follow each other,
 which the chain first reached each leaf, with both ends kept. A link inside a leaf has no clock
 skew. The routed layout's chain list is ``build/flow/10_cts_scan_chains.txt``.
 
+Checks
+~~~~~~
+
+``make check`` is the test command that CI runs. It runs 17 checks in order and ends with a line
+of counts: the reference model tests, the fault tests of the project's own checks, the
+sign-off groups that need only the sources (lock, design, bench, coverage and mutants), the
+four-state reset simulation, the inside testbench and the valid-term proof with their fault
+tests, the flow through placement with the cell, floorplan and scan shift checks on the placed
+design, the sign-off of the bench and the placed layout, and the early sign-off. The inside
+testbench runs the sign-off bench's runs, plus a counter wrap run (``+test=wrap``) and a count
+run (``+test=counts``), with SRAM collision monitors bound to all seven macros.
+
+``make signoff`` builds the GDS and the views, runs the sign-off command with every group, and
+then runs the project's own checks on the routed layout and the views, which cover what the
+command does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Seen to fail on
+   * - approved cells
+     - every instance of the routed netlist, fill and taps included, is on the approved list,
+       and drive 12 and 16 sit only on clock nets
+     - ``make test-cells`` (a forbidden cell)
+   * - floorplan
+     - the L outline, utilization of the L core (45% with 3 points either way), macro
+       orientation and channels, pin sides and order, routing layers, scan chains
+     - ``make test-floorplan`` (bad DEF and settings)
+   * - scan shift
+     - every scan flop and register clock gate takes its test enable from ``scan_en`` and every
+       SRAM port gate from ``scan_mode``, and a shift through all eight chains of the routed
+       netlist in Icarus
+     - ``make test-scan-sim`` (a broken chain, a chain listed short, swapped gate test enables)
+   * - four-state reset
+     - no control output is unknown after reset, and every register reads its reset value
+       after power-up and after a core reset alone, in Icarus
+     - ``make test-reset-x-sim`` (a missing reset)
+   * - hand-off views
+     - the same ports, directions and widths in the RTL top, netlist, LEF, the four Liberty
+       models, SPEF and pin order. The OVERLAP shape equals the L, obstructions lie inside the
+       L only, and pins sit on their edges and equal the layout's. Every pin's antenna figures
+       are recomputed from the routed DEF and the cells' LEF. In each model, setup and hold or
+       clock to output stand against the right clock on every port with a budget in its mode,
+       and a header names its corner, mode and layout commit. The SDC stands alone, and each
+       view is read back in OpenROAD or OpenSTA.
+     - ``make test-check-views`` (20 damaged views, an undeclared unread input)
+
+The SDC sets no slew limit on clock paths (``set_max_transition -clock_path``), so no clock-pin
+slew check of the project's own applies, and the sign-off's ``clocks`` check judges clock slew.
+The block is one flat level, so flat timing across a hierarchy does not apply either. The scan
+bypass of the reset synchronizers is exercised only by the scan shift simulation.
+
+**Mutants at other draws.** Some draws of the sign-off's mutants leave survivors that the
+release draw does not. The redundant valid term of four counter pulses (draw 9) is equivalent
+while ``scan_mode`` is 0, which ``make valid-term-proof`` proves, so it stays a survivor. Bit 20
+of a qualified count (draws 2 and 3) needs 2^20 events, longer than the mutant runs allow, and
+only the inside testbench's ``counts`` run catches it. Draw 4 leaves three survivors within the
+bar: a configuration gate's clock inverted, bit 1 of the scanner's previous coarse time, and
+the reset of the APB request synchronizer.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ff66263. Its last changes came from the routed runs: the record's
+checks moved to E4 (design review R3-1), the always-zero bit of the event type left the kept
+copies (run record signoff_second.rst), and the read port of the tag macros no longer waits for
+compares (run record grt_read_port_paths.rst). From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, and CI runs coverage and mutants on every landing.
+Release 1.2 changed the RTL once after the freeze, with the power breakdown of release 1.1 as
+its reason: the SRAM wrappers gained their port clock gates (commit bbb6b13, design review SG-1
+to SG-5).
+
 Sizes
 -----
 
@@ -744,7 +818,8 @@ wire. The stage after the ECO (``12_eco_size``) reads the ECO's extraction, size
 of every pin over its slew or load limit to the next drive on the approved list, puts a
 ``buf_8`` at the output of a driver that has no larger drive, routes the changed nets and
 extracts again. A new drive leaves the extracted wires in place, so each of up to four rounds
-is judged on them again.
+is judged on them again. The stage sizes and buffers drivers only, so a miss that needs a
+buffer along a wire would stay for the sign-off to find.
 
 **Antenna diodes.** Diodes go only where the routed wires put a net over the kit's ratios. After
 global routing, the stage moves long wires up a layer near the gates that they reach (jumpers,

@@ -254,6 +254,8 @@ against 9,297 and inserted 1,201 buffers against 1,972::
 
 The worst clock slew at a sink after global routing is 0.252 ns at ss_100C_1v60, on a
 configuration register behind a gate, against 0.197 ns in release 1.1.
+The 14 SRAM clock pins lay from -0.37 to +0.45 ns of the register mean on the global-route
+estimate. They are held to the plan's own bound of 0.5 ns, which no sign-off check judges.
 
 Detailed routing found 624 nets over an antenna ratio, then 25 and 2 in its next rounds, and
 left none, with 1,866 diodes. The ECO ended at +0.362 ns of setup (ss_100C_1v60) and +0.052 ns of

@@ -99,4 +99,7 @@ What the release did not check
   metal. The view check holds the figures to the routed layout and reads the gate and
   diffusion areas back in OpenROAD.
 - A ``LEVEL_n_WINDOW`` write to a level that is not the current one, or within a few cycles
-  of an A, in the bench. The reference model's unit tests cover the first.
+  of an A, in the bench. The reference model's unit tests cover the first. The bench's
+  ``sequencer`` run writes the current level's register while its window is open, to lengthen,
+  shorten, set and clear it, and the planted fault ``sequencer_window_follows_register`` fails
+  that run.

@@ -2,12 +2,30 @@ Release 1.2
 ===========
 
 Release 1.2 recovers workload power and cell area on the release 1.1 block. The outline, pins,
-interface, clocks, modes and every target of the specification are unchanged. The changes are
-clock gates on the SRAM ports that idle (the only RTL change), a clock tree sized to its load,
-repair margins and antenna diodes each set from its cause, scan chains restitched by clock
-leaf, and an ECO that delays early port registers and is followed by a driver sizing stage.
-power_recovery.rst gives each change with its cause and figures, and power_baseline.rst the
-breakdown of release 1.1 that gave the reasons. The layout inputs are those of commit 4c196b6.
+interface, clocks, modes and every target of the specification are unchanged. Its goals, at most
+120 mW on the workload and 590,000 um2 of cells, stand as ``[[goal]]`` entries in
+``signoff/trigger_engine.toml``. The layout inputs are those of commit 4c196b6, and the changes
+are these:
+
+- Clock gates on the SRAM ports that idle most of the time (both FIFO ports, the tag read
+  ports and the shadow write port), each open in the cycle of an access and the one after. This
+  is the only RTL change (commit bbb6b13, design review SG-1 to SG-5). The SRAM views charge
+  every clock edge whether the port is selected or not, so the gates save about 8.6 mW on the
+  workload, an estimate on the typical-only views (plan, section SRAM clock gates).
+- A clock tree sized to its load: ``clkbuf_8`` leaves of up to 20 registers within 60 um in
+  place of ``clkbuf_16`` leaves, and the trees behind the configuration clock gates sized by
+  slew (plan, section Clock tree).
+- Repair margins after global routing of 30% in place of 40%, derived from the release 1.1
+  layout's estimated and extracted nets, jumpers on the global routes, and antenna diodes only
+  on the nets that the routed wires break (plan, section Repair margins, diodes and hold).
+- Scan chains restitched leaf by leaf at the clock tree stage, which cut that stage's hold
+  cells from 1,422 to 739 on the new tree.
+- In the ECO, port registers clocked later where the tree reaches them well before its mean,
+  and a stage after the ECO that sizes up the drivers that the extracted wires overload.
+
+power_recovery.rst gives each change with its cause and figures, failed attempts included, and
+power_baseline.rst (made by ``make power-report``) the breakdown of release 1.1 that gave the
+reasons.
 
 Uninterrupted make signoff
 --------------------------
@@ -155,8 +173,19 @@ and the cell counts come from ``make power-report`` on each build.
 The recovery spent 0.336 ns of setup in ``func`` at the slow corner. The worst path now runs
 from ``fifo_rd_en``, through a 1.13 ns hold delay cell (``hold4623``) that hold repair put at
 the input at the clock tree stage, to the FIFO's output register, whose clock the ECO delays by
-0.39 ns to hold the port skew. Why the clock tree stage needed that cell was not traced. Setup in ``shift`` and hold at the
-fast corner both gained.
+0.39 ns to hold the port skew. Why the clock tree stage needed that cell was not traced. Setup
+in ``shift`` gained 0.138 ns, and hold at the fast corner gained too. Hold cells grew by 57: 89
+more at the clock tree stage (725 against 636), 5 more after global routing (34 against 29) and
+37 fewer in the ECO (13 against 50).
+
+Views
+-----
+
+``make views`` wrote the release's views into ``build/views/``: the GDS, the abstract LEF, the
+four timing models, the routed netlist, SPEF at ss_100C_1v60 and ff_n40C_1v95, the SDC of
+``func`` and of ``shift``, and the pin order. The LEF, the timing models and the pin order are
+committed under ``views/``, and the sign-off's ``rebuilt`` check holds them to the built ones.
+The integration notes were read again from the 1.2 layout.
 
 Not run or not covered
 ----------------------
@@ -167,6 +196,10 @@ Not run or not covered
   collision monitor counts their clock's edges (design review SG-1), about 6.4 mW of the views'
   clock energy.
 - Nothing tests the edge that each SRAM gate passes after an access to close the macro's row
-  (design review SG-2). The sign-off's mutants set aside a mutant that drops it.
+  (design review SG-2). No model holds the row open, and the sign-off's mutants set aside a
+  mutant that drops that edge as a change of a RAM's idle pins.
+- Detailed routing with its antenna rounds is the longest stage (3,001 s, against 1,473 s in
+  release 1.1), because the diodes that release 1.2 inserts only after routing take up to three
+  more routing passes. The time of each pass was not measured separately.
 - The sign-off's DRC does not check density, and the SRAM insides are black boxes to DRC and
   LVS.

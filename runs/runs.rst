@@ -208,9 +208,10 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 1,593 (met3 min area)
      - 2,485,876
      - signoff_fourth.rst
-   * - as above, ECO saves before extracting, repairs with scan_mode at 1
+   * - fifth sign-off, assembled from restarted runs: as above, ECO saves before extracting,
+       repairs with scan_mode at 1
      - ff66263 RTL, 5ad32d3 flow
-     - sign-off (PASS)
+     - sign-off (SIGNOFF PASS, 29 passed; faults, record and rebuilt not judged)
      - +0.033
      - 0.000
      - +0.055 (ff)
@@ -218,9 +219,10 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 2,485,885
      - signoff_fifth.rst
-   * - FIFO read registers held by their pins, APB handshake pins by apb_rst_n, incremental ECO route (trial)
+   * - FIFO read registers held by their pins, APB handshake pins by apb_rst_n, incremental ECO
+       route (trial, partly restarted)
      - 9c4f97a
-     - sign-off (PASS)
+     - sign-off (SIGNOFF PASS, 29 passed; faults, record and rebuilt not judged)
      - +0.370
      - 0.000
      - +0.051 (ff)
@@ -230,7 +232,7 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - worst_paths.rst, eco_incremental_route.rst
    * - first uninterrupted make signoff, APB pins as before
      - 01e8ce8
-     - sign-off (FAIL: scan port skew, record)
+     - sign-off (SIGNOFF FAIL: clocks, scan port skew 0.60 ns, and record)
      - +0.190
      - 0.000
      - +0.050 (ff)
@@ -240,7 +242,8 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - signoff_sixth.rst
    * - second uninterrupted make signoff, gated registers off the chain ends
      - 20cd26c (layout c061ea4)
-     - sign-off (FAIL on the record alone)
+     - sign-off (SIGNOFF FAIL on the record alone, excepted endpoints 18,374 against 18,322;
+       30 passed, faults 12 of 12; the project's checks pass)
      - +0.192
      - 0.000
      - +0.052 (ff)
@@ -250,7 +253,7 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - signoff_seventh.rst
    * - release run on that build, record renewed
      - 2e4ff87
-     - sign-off with release bars (PASS)
+     - sign-off with release bars (SIGNOFF PASS, 32 passed, nothing open)
      - +0.192
      - 0.000
      - +0.052 (ff)
@@ -260,7 +263,8 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - release_1_0.rst
    * - uninterrupted make signoff for release 1.1, layout inputs unchanged
      - b392e9f (layout c061ea4)
-     - sign-off (PASS)
+     - sign-off (SIGNOFF PASS, 31 passed, lock not applicable without the locked limits beside
+       the clone; record 19 of 19, faults 13 of 13; the project's 7 checks pass)
      - +0.192
      - 0.000
      - +0.052 (ff)
@@ -270,7 +274,7 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - release_1_1.rst
    * - release run on that build
      - b392e9f
-     - sign-off with release bars (PASS)
+     - sign-off with release bars (SIGNOFF PASS, 32 passed, nothing open)
      - +0.192
      - 0.000
      - +0.052 (ff)
@@ -310,7 +314,7 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - power_recovery.rst
    * - first layout of release 1.2: SRAM gates, tree sized to its load, 30% margins, diodes after routing
      - 7bec519
-     - sign-off without sources, DRC, LVS and faults (FAIL: clocks)
+     - sign-off without sources, DRC, LVS and faults (FAIL: clocks, port skew and clock slew)
      - +0.215
      - 0.000
      - +0.052 (ff)
@@ -320,7 +324,7 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - power_recovery.rst
    * - second layout: scan chains restitched by leaf, jumpers, gated trees to 0.16 ns, port registers delayed in the ECO
      - af4e99d
-     - the same groups (FAIL: clocks, electrical)
+     - the same groups (FAIL: clocks, port skew and clock slew; electrical)
      - +0.330
      - 0.000
      - +0.055 (ff)
@@ -330,7 +334,7 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - power_recovery.rst
    * - third layout: the second's routed database with the ECO redone
      - c95e918
-     - the same groups (FAIL: clocks, electrical)
+     - the same groups (FAIL: clocks, port skew; electrical)
      - +0.330
      - 0.000
      - +0.056 (ff)
@@ -340,7 +344,8 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - power_recovery.rst
    * - fourth layout: scan chain ends as port registers, driver sizing after the ECO
      - 4c196b6
-     - the same groups with ``--record`` (PASS but for the pending rows of the fixed misses)
+     - the same groups with ``--record`` (PASS but for the pending rows of the fixed misses),
+       then the groups left out in a second run (PARTIAL, 12 passed), so every group passed
      - +0.330
      - 0.000
      - +0.056 (ff)
@@ -350,7 +355,8 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - power_recovery.rst
    * - uninterrupted ``make signoff`` of release 1.2, with the locked limits beside the clone
      - 89193b7
-     - sign-off, every group (SIGNOFF PASS, 32 passed)
+     - sign-off, every group (SIGNOFF PASS, 32 passed, lock judged; record 19 of 19, faults
+       13 of 13; the project's 7 checks pass)
      - +0.330
      - 0.000
      - +0.056 (ff)
@@ -368,3 +374,19 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 576,829 (cells)
      - release_1_2.rst
+
+Sign-off verdicts
+-----------------
+
+The sixth run, the first uninterrupted ``make signoff``, failed the clock check because two
+gated configuration registers sat at the ends of scan chains 2 and 3. Commit c061ea4 keeps such
+registers off the chain ends. The seventh run missed only the record, because one recorded
+figure had moved. As the sign-off allows in that case, ``runs/signoff.csv`` was renewed by a
+``--record`` run on the same build, and the sign-off command was then run again on it with the
+release bars, which is release 1.0.
+
+Release 1.1 and release 1.2 were each judged by one uninterrupted ``make signoff`` from an empty
+build and a release run on that build. The uninterrupted run of release 1.1 had no locked
+limits beside its clone, so ``lock`` had nothing to judge there and the release run judged it.
+Both runs of release 1.2 judged ``lock``. Before them, the four layouts of release 1.2 were
+judged on the dev build in partial runs, and the fourth passed every group over two runs.
