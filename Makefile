@@ -130,24 +130,30 @@ LAYOUT_INPUTS := rtl design.json constraints flow/config.mk flow/header_pins.txt
 LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_INPUTS))$(if $(shell git status --porcelain -- $(LAYOUT_INPUTS)),+changes)
 export VIEWS_DIR
 MODEL_CORNERS := ss_100C_1v60 ff_n40C_1v95
-views: $(FLOW_OUT)/$(TOP).gds
-	mkdir -p $(VIEWS_DIR)
-	$(RUN) 14_antenna --out $(FLOW_OUT) -- stdbuf -oL -eL $(OPENROAD) -python -no_init -no_splash \
-		-exit flow/scripts/14_antenna.py
-	LAYOUT_COMMIT=$(LAYOUT_COMMIT) $(RUN) 14_views --out $(FLOW_OUT) -- stdbuf -oL -eL $(OPENROAD) -no_init -no_splash \
-		-exit flow/scripts/14_views.tcl
+# One set of views: $(1) is the folder of the finished layout, $(2) the views folder and $(3) the
+# layout's commit
+define write_views
+	mkdir -p $(2)
+	OUT_DIR=$(1) VIEWS_DIR=$(2) $(RUN) 14_antenna --out $(1) -- stdbuf -oL -eL $(OPENROAD) -python -no_init \
+		-no_splash -exit flow/scripts/14_antenna.py
+	OUT_DIR=$(1) VIEWS_DIR=$(2) LAYOUT_COMMIT=$(3) $(RUN) 14_views --out $(1) -- stdbuf -oL -eL $(OPENROAD) \
+		-no_init -no_splash -exit flow/scripts/14_views.tcl
 	for corner in $(MODEL_CORNERS); do \
 		for mode in func shift; do \
-			LAYOUT_COMMIT=$(LAYOUT_COMMIT) CORNER=$$corner SIGNOFF_MODE=$$mode $(RUN) 14_model_$${mode}_$$corner \
-				--out $(FLOW_OUT) -- stdbuf -oL -eL $(OPENROAD) -no_init -no_splash -exit flow/scripts/14_model.tcl \
-				|| exit 1; \
+			OUT_DIR=$(1) VIEWS_DIR=$(2) LAYOUT_COMMIT=$(3) CORNER=$$corner SIGNOFF_MODE=$$mode \
+				$(RUN) 14_model_$${mode}_$$corner --out $(1) -- stdbuf -oL -eL $(OPENROAD) -no_init -no_splash \
+				-exit flow/scripts/14_model.tcl || exit 1; \
 		done; \
 	done
 	for mode in func shift; do \
-		LAYOUT_COMMIT=$(LAYOUT_COMMIT) SIGNOFF_MODE=$$mode $(RUN) 14_views_sdc_$$mode --out $(FLOW_OUT) -- stdbuf -oL -eL \
-			$(OPENROAD) -no_init -no_splash -exit flow/scripts/14_views_sdc.tcl || exit 1; \
+		OUT_DIR=$(1) VIEWS_DIR=$(2) LAYOUT_COMMIT=$(3) SIGNOFF_MODE=$$mode $(RUN) 14_views_sdc_$$mode --out $(1) -- \
+			stdbuf -oL -eL $(OPENROAD) -no_init -no_splash -exit flow/scripts/14_views_sdc.tcl || exit 1; \
 	done
-	cp $(FLOW_OUT)/$(TOP).gds $(VIEWS_DIR)/
+	cp $(1)/$(TOP).gds $(2)/
+endef
+
+views: $(FLOW_OUT)/$(TOP).gds
+	$(call write_views,$(FLOW_OUT),$(VIEWS_DIR),$(LAYOUT_COMMIT))
 
 # The hand-off views agree with each other, with the RTL and with the routed layout
 check-views:
@@ -186,9 +192,9 @@ power-report:
 picture: $(FLOW_OUT)/$(TOP).gds
 	$(KLAYOUT) -zz -r flow/scripts/picture.py -rd gds_file=$< -rd out_file=runs/layout.png
 
-# Full sign-off of the finished block, then the project's own checks on it. Every check runs, and
-# the last line counts the passes and failures.
-signoff: views
+# Full sign-off of the finished block and of its ECO'd layout, then the project's own checks on
+# both. Every check runs, and the last line counts the passes and failures.
+signoff: views eco-views
 	$(PYTHON) scripts/run_checks.py --set signoff --keep-going --log-folder $(BUILD)/signoff_checks
 
 # The sign-off command alone, every mode and corner. SIGNOFF_FLAGS=--record renews runs/signoff.csv.

@@ -62,3 +62,49 @@ test-model-force: $(ECO_BUILD)/sources.done
 # Sign-off groups of the ECO that need only the sources
 signoff-ci-force: $(ECO_BUILD)/sources.done
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_force
+
+# The view scripts and the checks on a finished layout read it under the base flow's stage name
+ECO_FINISH := $(ECO_FLOW)/13_finish.odb
+$(ECO_FINISH): $(ECO_FLOW)/$(ECO_NAME).odb
+	for kind in odb def v; do ln -sf $(ECO_NAME).$$kind $(ECO_FLOW)/13_finish.$$kind; done
+	ln -sf $(ECO_NAME)_power.v $(ECO_FLOW)/13_finish_power.v
+
+# Hand-off views of the ECO'd layout. Their headers name the last commit that changed the base
+# layout's inputs or the ECO script.
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_LAYOUT_INPUTS := $(LAYOUT_INPUTS) $(ECO_PATCHES)/$(ECO_NAME).tcl
+ECO_LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(ECO_LAYOUT_INPUTS))$(if $(shell git status --porcelain -- \
+	$(ECO_LAYOUT_INPUTS)),+changes)
+
+eco-views: $(ECO_FLOW)/$(TOP).gds $(ECO_FINISH)
+	$(call write_views,$(ECO_FLOW),$(ECO_VIEWS),$(ECO_LAYOUT_COMMIT))
+
+# The project's own checks on the ECO'd layout, run by the base targets on its folders. -o keeps
+# make from rebuilding the finished stage in the ECO's folder.
+ECO_CHECK = $(MAKE) --no-print-directory -o $(ECO_FINISH) FLOW_OUT=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) \
+	DESIGN_JSON=$(ECO_BUILD)/design.json ROUTED_CHAINS=$(FLOW_OUT)/10_cts_scan_chains.txt
+
+eco-check-views: eco-views
+	$(ECO_CHECK) check-views
+
+eco-check-cells: $(ECO_FINISH)
+	$(ECO_CHECK) check-cells-final
+
+eco-check-floorplan: $(ECO_FINISH)
+	$(ECO_CHECK) check-floorplan-final
+
+eco-scan-sim: $(ECO_FINISH)
+	$(ECO_CHECK) SIM_OUT=$(ECO_BUILD)/vscripts scan-sim-final
+
+eco-clock-report: $(ECO_FINISH)
+	$(ECO_CHECK) CLOCK_REPORT_ODB=$(ECO_FINISH) REPORT_DIR=$(ECO_BUILD)/reports clock-report
+
+eco-reset-x-sim: $(ECO_BUILD)/sources.done
+	$(PYTHON) scripts/reset_x_sim.py --design $(ECO_BUILD)/design.json --out $(ECO_BUILD)/vscripts/reset_x
+
+eco-inside-bench: $(ECO_BUILD)/sources.done
+	$(PYTHON) scripts/inside_bench.py --design $(ECO_BUILD)/design.json --out $(ECO_BUILD)/vscripts/inside_bench
+
+# The sign-off command on the ECO'd layout, every mode and corner
+eco-signoff-run: $(ECO_FLOW)/$(TOP).gds $(ECO_FLOW)/1_synth.v
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/trigger_engine_force

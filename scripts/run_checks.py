@@ -11,6 +11,8 @@ CI_CHECKS = [
     ("model tests", ["make", "test-model"]),
     ("approved cell list rejects a forbidden cell", ["make", "test-cells"]),
     ("sign-off lock, design, bench, coverage and mutants", ["make", "signoff-ci"]),
+    ("forced trigger ECO: model tests on the patched model", ["make", "test-model-force"]),
+    ("forced trigger ECO: sign-off lock, design and bench on the patched RTL", ["make", "signoff-ci-force"]),
     ("four-state reset simulation", ["make", "reset-x-sim"]),
     ("four-state reset simulation rejects a missing reset", ["make", "test-reset-x-sim"]),
     ("testbench runs with SRAM collision monitors and counter wraps", ["make", "inside-bench"]),
@@ -38,6 +40,15 @@ SIGNOFF_CHECKS = [
     ("utilization of the L core and floorplan targets on the routed layout", ["make", "check-floorplan-final"]),
     ("scan shift through every chain of the routed netlist", ["make", "scan-sim-final"]),
     ("four-state reset simulation", ["make", "reset-x-sim"]),
+    ("forced trigger ECO: sign-off of the ECO'd layout, every group in both modes at every corner",
+     ["make", "eco-signoff-run"]),
+    ("forced trigger ECO: clock report, both modes at ss and ff", ["make", "eco-clock-report"]),
+    ("forced trigger ECO: hand-off views agree with each other and the patched RTL", ["make", "eco-check-views"]),
+    ("forced trigger ECO: approved cells in the routed netlist", ["make", "eco-check-cells"]),
+    ("forced trigger ECO: floorplan targets on the routed layout", ["make", "eco-check-floorplan"]),
+    ("forced trigger ECO: scan shift through every chain of the routed netlist", ["make", "eco-scan-sim"]),
+    ("forced trigger ECO: four-state reset simulation of the patched RTL", ["make", "eco-reset-x-sim"]),
+    ("forced trigger ECO: testbench runs with SRAM monitors on the patched RTL", ["make", "eco-inside-bench"]),
 ]
 
 CHECK_SETS = {"ci": CI_CHECKS, "signoff": SIGNOFF_CHECKS}

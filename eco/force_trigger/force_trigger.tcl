@@ -1,0 +1,293 @@
+# Forced trigger ECO on the finished release 1.2 layout
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $::env(FLOW_DIR)/lib/floorplan.tcl
+source $::env(FLOW_DIR)/lib/repair.tcl
+source $::env(FLOW_DIR)/lib/extract.tcl
+source $::env(FLOW_DIR)/lib/eco.tcl
+source $::env(FLOW_DIR)/lib/sizing.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+set ::clock_tree_built 1
+set start_dir $::env(START_DIR)
+set out_dir $::env(OUT_DIR)
+set started [clock seconds]
+
+read_stage $start_dir/13_finish.odb
+set_thread_count $::env(ROUTE_THREADS)
+pad_cells
+set block [ord::get_db_block]
+
+# Take out the fill. It is put back at the end, and its cells are named by row and site, so every
+# gap that no new cell uses gets the same fill cells again.
+set fill_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] FILLER_*]]
+remove_fillers
+puts "eco: $fill_before fill cells removed"
+
+# Read the parasitics that the base flow extracted from the same wires
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner $start_dir/12_eco_size_$corner.spef
+}
+report_stage force_trigger_start
+
+set before [net_signatures]
+set kept [cell_masters]
+set old_cells [get_cells *]
+set old_nets [get_nets *]
+global_route -start_incremental
+
+# Registers by their RTL names, which synthesis keeps up to the cell type suffix. The database
+# escapes the brackets of the names.
+set registers [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set suffix [string first "\$_" $name]
+    if {$suffix > 0} {
+        dict set registers [string range $name 0 [expr {$suffix - 1}]] $inst
+    }
+}
+
+proc register {name} {
+    global registers
+    if {![dict exists $registers $name]} {
+        error "eco: no register $name"
+    }
+    return [dict get $registers $name]
+}
+
+proc register_output {name} {
+    return [[[register $name] findITerm Q] getNet]
+}
+
+proc named_net {name} {
+    set net [[ord::get_db_block] findNet [string map {\[ \\[ \] \\]} $name]]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+# Centre of a list of pins, in database units
+proc pin_centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# The copy of a signal whose driver is nearest a point: the net itself or one behind a chain of
+# its buffers. Delay cells of hold repair are not followed.
+proc nearest_copy {net point} {
+    lassign $point x y
+    set best $net
+    set best_distance 1e18
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [$current getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [pin_centre [list $driver]] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $current
+                set best_distance $distance
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend queue $output
+            }
+        }
+    }
+    return $best
+}
+
+# A new cell at a point, with its output on a new net of the same name. The inputs are given as
+# pin and net pairs, each net taken at its copy nearest the cell.
+proc add_cell {master name point output inputs} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+    lassign $point x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach {pin net} $inputs {
+        [$inst findITerm $pin] connect [nearest_copy $net $point]
+    }
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm $output] connect $net
+    return $net
+}
+
+# A new cell in front of a load pin: the load's old net feeds the given input, and the cell
+# drives the load alone
+proc insert_before {load master name input output inputs} {
+    set point [pin_centre [list $load]]
+    set old [$load getNet]
+    $load disconnect
+    set net [add_cell $master $name $point $output [list {*}$inputs]]
+    set inst [[ord::get_db_block] findInst $name]
+    [$inst findITerm $input] connect $old
+    $load connect $net
+    return $inst
+}
+
+# Sources on the register bus and the core reset
+set offset {}
+foreach bit {0 1 2 3 4 5} {
+    lappend offset [register_output "u_config_registers.reg_offset\[$bit\]"]
+}
+set reg_write [register_output u_config_registers.reg_write]
+set global_select [register_output u_config_registers.global_select]
+set wdata {}
+foreach bit {0 1 2 3} {
+    lappend wdata [register_output "u_config_registers.reg_wdata\[$bit\]"]
+}
+set reset [named_net core_reset]
+set bus_point [pin_centre [lmap bit {0 1 2 3 4 5} {[register "u_config_registers.reg_offset\[$bit\]"] findITerm Q}]]
+
+# Decode a global write to FORCE_TRIGGER, offset 0x11, outside the core reset
+set offset_zeros [add_cell nor4_1 force_trigger_offset_zeros $bus_point Y [list \
+    A [lindex $offset 1] B [lindex $offset 2] C [lindex $offset 3] D [lindex $offset 5]]]
+set offset_ones [add_cell and4_1 force_trigger_offset_ones $bus_point X [list \
+    A [lindex $offset 0] B [lindex $offset 4] C $reg_write D $global_select]]
+set force_write [add_cell and3b_1 force_trigger_write $bus_point X [list \
+    A_N $reset B $offset_zeros C $offset_ones]]
+
+# Load each trig_out register with its old input or the forced bit
+set trigger_next {}
+for {set n 0} {$n < 4} {incr n} {
+    set trigger [register "g_prescaler\[$n\].u_prescaler.trig_out"]
+    insert_before [$trigger findITerm D] a21o_1 force_trigger_output_$n B1 X [list \
+        A1 $force_write A2 [lindex $wdata $n]]
+    lappend trigger_next [named_net "g_prescaler\[$n\].u_prescaler.trig_next"]
+}
+
+# Add the forced bits to the record's trigger mask, pins 31:28 of the high FIFO macro
+set low_macro [$block findInst u_summary_fifo.u_low_half.u_macro]
+set high_macro [$block findInst u_summary_fifo.u_high_half.u_macro]
+for {set n 0} {$n < 4} {incr n} {
+    set pin [$high_macro findITerm "din0\[[expr {28 + $n}]\]"]
+    insert_before $pin a21o_1 force_trigger_mask_$n B1 X [list A1 $force_write A2 [lindex $wdata $n]]
+}
+
+# Clear record bits 59:0 unless a sequenced pulse is in the cycle
+set record_pins {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    lappend record_pins [$low_macro findITerm "din0\[$bit\]"]
+}
+for {set bit 0} {$bit < 28} {incr bit} {
+    lappend record_pins [$high_macro findITerm "din0\[$bit\]"]
+}
+set sequenced [add_cell or4_1 force_trigger_sequenced [pin_centre $record_pins] X [list \
+    A [lindex $trigger_next 0] B [lindex $trigger_next 1] C [lindex $trigger_next 2] D [lindex $trigger_next 3]]]
+set bit 0
+foreach pin $record_pins {
+    insert_before $pin and2_1 force_trigger_record_$bit A X [list B $sequenced]
+    incr bit
+}
+
+# Push a forced record when the FIFO has room, and count it as dropped when it is full
+set push [named_net u_summary_fifo.push]
+set push_driver [$push getFirstOutput]
+set push_point [pin_centre [list $push_driver]]
+set level_top [register_output "u_summary_fifo.level_count\[8\]"]
+set popped [register_output u_summary_fifo.popped]
+set written [add_cell or4_1 force_trigger_written $push_point X [list \
+    A [lindex $wdata 0] B [lindex $wdata 1] C [lindex $wdata 2] D [lindex $wdata 3]]]
+set force_any [add_cell and2_1 force_trigger_any $push_point X [list A $force_write B $written]]
+set room [add_cell nand2b_1 force_trigger_room $push_point Y [list A_N $popped B $level_top]]
+set full [add_cell and2b_1 force_trigger_full $push_point X [list A_N $popped B $level_top]]
+
+set sequenced_push [odb::dbNet_create $block force_trigger_sequenced_push]
+$push_driver disconnect
+$push_driver connect $sequenced_push
+set push_cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__a21o_1] force_trigger_push]
+$push_cell setLocation {*}$push_point
+$push_cell setPlacementStatus PLACED
+[$push_cell findITerm A1] connect $force_any
+[$push_cell findITerm A2] connect $room
+[$push_cell findITerm B1] connect $sequenced_push
+[$push_cell findITerm X] connect $push
+
+insert_before [[register u_summary_fifo.fifo_overflow] findITerm D] a21o_1 force_trigger_overflow B1 X [list \
+    A1 $force_any A2 $full]
+
+# Read the revision as 0x02: bit 0 cleared and bit 1 set when offset 0 is selected outside reset
+set identification [add_cell nor4_1 force_trigger_identification_low $bus_point Y [list \
+    A [lindex $offset 0] B [lindex $offset 1] C [lindex $offset 2] D [lindex $offset 3]]]
+set identification_high [add_cell nor2_1 force_trigger_identification_high $bus_point Y [list \
+    A [lindex $offset 4] B [lindex $offset 5]]]
+set identification_read [add_cell and4b_1 force_trigger_identification $bus_point X [list \
+    A_N $reset B $identification C $identification_high D $global_select]]
+insert_before [[register "u_config_registers.global_rdata\[0\]"] findITerm D] and2b_1 force_trigger_revision_0 B X \
+    [list A_N $identification_read]
+insert_before [[register "u_config_registers.global_rdata\[1\]"] findITerm D] or2_1 force_trigger_revision_1 A X \
+    [list B $identification_read]
+
+set added [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] force_trigger_*]]
+puts "eco: $added cells added by the patch"
+
+# Repair slew, capacitance and timing on the new nets alone, on placement estimates, with every
+# cell and net of the release 1.2 layout held
+set_dont_touch $old_cells
+set_dont_touch $old_nets
+estimate_parasitics -placement
+repair_design -verbose -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_timing -verbose -setup -setup_margin 0.1 -skip_buffer_removal -max_passes $::env(REPAIR_PASSES)
+repair_timing -verbose -hold -hold_margin 0.1 -setup_margin 0.1
+unset_dont_touch $old_cells
+unset_dont_touch $old_nets
+
+# Legalize only the new cells and route the changed nets, with antenna repair
+set changed [route_changed_nets $before $kept force_trigger]
+write_db $out_dir/force_trigger_routed.odb
+extract_corners $out_dir/force_trigger_routed
+report_stage force_trigger_routed
+
+# Size the drivers that the extracted wires overload, as the base flow does after its ECO
+set before_sizing [net_signatures]
+set kept_sizing [cell_masters]
+global_route -start_incremental
+set sized [size_up_overloaded_drivers 4 $out_dir/force_trigger_overloads.rpt sky130_fd_sc_hd__buf_8]
+puts "eco: $sized cells sized up or added on the extracted wires"
+if {[route_changed_nets $before_sizing $kept_sizing force_trigger_size] > 0} {
+    write_db $out_dir/force_trigger_sized.odb
+    extract_corners $out_dir/force_trigger_sized
+    set parasitics $out_dir/force_trigger_sized
+} else {
+    set parasitics $out_dir/force_trigger_routed
+}
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    file copy -force ${parasitics}_$corner.spef $out_dir/force_trigger_$corner.spef
+}
+
+# Refill every free site and write the final views
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_supplies
+write_db $out_dir/force_trigger.odb
+write_def $out_dir/force_trigger.def
+write_verilog $out_dir/force_trigger.v
+write_verilog -include_pwr_gnd $out_dir/force_trigger_power.v
+report_stage force_trigger
+
+# Count what changed against the start
+set changed_nets [changed_nets $before]
+set fill_after [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] FILLER_*]]
+set fp [open $out_dir/force_trigger_changes.txt w]
+puts $fp "nets_changed [llength $changed_nets]"
+puts $fp "cells_added [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] force_trigger_*]] patch"
+puts $fp "fill_before $fill_before"
+puts $fp "fill_after $fill_after"
+puts $fp "seconds [expr {[clock seconds] - $started}]"
+close $fp
+puts "eco: [llength $changed_nets] nets changed, done in [expr {[clock seconds] - $started}] s"
