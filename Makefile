@@ -262,8 +262,8 @@ reset-x-sim:
 test-reset-x-sim:
 	$(PYTHON) tests/cases/test_reset_x_sim.py --design $(DESIGN_JSON) --out $(SIM_OUT)/test_reset_x
 
-# Testbench runs that reach inside the design: SRAM collision monitors and counters started near
-# their wrap
+# Testbench runs that reach inside the design: SRAM collision monitors, counters started near
+# their wrap and the edges of the SRAM clock gates
 inside-bench:
 	$(PYTHON) scripts/inside_bench.py --design $(DESIGN_JSON) --out $(SIM_OUT)/inside_bench
 

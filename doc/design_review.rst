@@ -274,7 +274,16 @@ calculation from the views. The reset, four-state, scan and balancing cases held
        the inside testbench and the gate-level runs pass on the change, and the sign-off
        measures the power. No simulation shows the open row itself, since no model holds it,
        and the sign-off's mutants set aside a flop of the extra edge stuck at 0 as a change of
-       a RAM's idle pins, so no test fails when that edge is lost.
+       a RAM's idle pins. The inside testbench's gate edge check covers the edge instead. At
+       every access of a gated port with ``scan_mode`` at 0, the macro's clock pin must rise in
+       the access cycle and in the cycle after (``make inside-bench``, every run). On the
+       release 1.2 RTL its 14 runs passed in 20 s, 14 s of them the Verilator build, and
+       checked 33,876 shadow writes, 160,844 tag reads, 36,800 FIFO writes and 35,396 FIFO
+       reads, counted per macro. Summed over the runs, simulation took 5.9 s against 5.4 s
+       without the check. With the term of the cycle after dropped from copies of both
+       wrappers, every run fails with the check's ``ERROR`` lines for both ports of both
+       wrappers. ``make test-inside-bench`` runs that copy, one without the access term and one
+       without FIFO read gates, and gave 24 passing verdicts of 24 in 148 s.
    * - SG-3
      - The gate's setup (up to 0.45 ns) and its earlier clock take up to 0.6 ns from every
        enable against the select that it replaces.

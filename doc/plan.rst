@@ -235,6 +235,16 @@ logic takes a read port's data only in the cycle after a read, so it never sees 
 shows between reads (unknown after every edge in the macro's model, the last read data once
 the clock stops).
 
+The inside testbench checks both edges of every gated port. A checker bound to each wrapper
+samples the port's select at each rising edge of ``core_clk`` while ``scan_mode`` is 0, and
+requires a rising edge at the macro's clock pin (``clk0`` or ``clk1``) in the cycle of the access
+and in the cycle after it. A missing edge fails the run with an ``ERROR`` line that names the
+wrapper and port. Every run prints the accesses checked for each kind of wrapper and port, and
+a run that checks no access of a gated port fails, except the FIFO ports in the ``counts`` run,
+which fires no trigger. You run the check with ``make inside-bench``. ``make test-inside-bench``
+shows it failing on copies of the wrappers whose gates lose the term of the cycle after, or the
+term of the access cycle, and on a FIFO without read gates.
+
 The gates' test enable is ``scan_mode``, which holds every SRAM clock open in ``shift`` and in
 capture, so scan sees the macros exactly as before. Each gate sits at its pin, because its
 ``sdlclkp_2`` gives 150 ps of slew at ss_100C_1v60 into the pin and about 35 um of wire, and

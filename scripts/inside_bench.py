@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Testbench runs with SRAM collision monitors and counter starts, in Verilator"""
+"""Testbench runs with SRAM collision monitors, counter starts and SRAM gate edge checks, in Verilator"""
 
 import argparse
 import json
+import re
 import shutil
 import sys
 import time
@@ -14,10 +15,17 @@ import sim_models  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 TOP = "trigger_engine_inside_tb"
 INSIDE_BENCH = ROOT / "tb" / "trigger_engine_inside_tb.sv"
+GATE_EDGES = ROOT / "tb" / "sram_gate_edges.sv"
 
 # Runs that need the counter starts, beside every run of the sign-off bench
 COUNTER_RUNS = ["+test=wrap +seed=13", "+test=counts +seed=14"]
 RUN_SECONDS = 40
+
+# Every kind of gated SRAM port must see checked accesses in every run, except where a run leaves
+# it idle. The count tests fire no trigger, so they never write or read the FIFO.
+GATED_PORTS = ["sram_512x32 write", "sram_512x32 read", "sram_256x32 write", "sram_256x32 read"]
+IDLE_GATED_PORTS = {"+test=counts +seed=14": ["sram_256x32 write", "sram_256x32 read"]}
+GATE_SUMMARY = re.compile(r"(sram_\d+x32) write (\d+) ports (\d+) accesses read (\d+) ports (\d+) accesses")
 
 # Cell models without delays, as the sign-off bench simulates them
 CELL_DEFINES = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
@@ -33,6 +41,18 @@ def fail(message):
     return 1
 
 
+def gate_accesses(lines):
+    """Return the checked accesses of each kind of gated port from the gate edge summary, or None."""
+    summaries = [line for line in lines if line.startswith("INFO SRAM gate edges:")]
+    if len(summaries) != 1:
+        return None
+    accesses = {}
+    for kind, _, writes, _, reads in GATE_SUMMARY.findall(summaries[0]):
+        accesses[f"{kind} write"] = int(writes)
+        accesses[f"{kind} read"] = int(reads)
+    return accesses
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", type=Path, default=ROOT / "design.json")
@@ -46,7 +66,7 @@ def main():
     design = json.loads(args.design.read_text())
     bench = design["bench"]
     files = [Path(name) if Path(name).is_absolute() else ROOT / name for name in design["files"]]
-    bench_files = [ROOT / name for name in bench["files"]] + [INSIDE_BENCH]
+    bench_files = [ROOT / name for name in bench["files"]] + [INSIDE_BENCH, GATE_EDGES]
     for path in files + bench_files:
         if not path.is_file():
             return fail(f"missing {path}")
@@ -72,6 +92,7 @@ def main():
 
     # Run each test and judge it as the sign-off judges a bench run
     failed = 0
+    totals = dict.fromkeys(GATED_PORTS, 0)
     for plusargs in runs:
         name = plusargs.replace("+", "").replace(" ", ",")
         log = args.out / f"run.{name}.log"
@@ -82,12 +103,26 @@ def main():
         verdicts = [line for line in lines if line.startswith("BENCH ")]
         errors = [line for line in lines if line.startswith("ERROR")]
         passed = code == 0 and verdicts == ["BENCH PASS"] and not errors and seconds <= RUN_SECONDS
+
+        # Fail a run whose gate edge checks saw no access of a port that it uses
+        accesses = gate_accesses(lines)
+        if accesses is None:
+            print(f"inside_bench: {plusargs} printed no SRAM gate edge summary", flush=True)
+            passed = False
+        else:
+            for port in GATED_PORTS:
+                totals[port] += accesses.get(port, 0)
+                if accesses.get(port, 0) == 0 and port not in IDLE_GATED_PORTS.get(plusargs, []):
+                    print(f"inside_bench: {plusargs} checked no access of a gated {port} port", flush=True)
+                    passed = False
         if seconds > RUN_SECONDS:
             print(f"inside_bench: {plusargs} took {seconds:.0f} s, over {RUN_SECONDS} s", flush=True)
         print(f"inside_bench: {plusargs} {'passed' if passed else 'failed'} in {seconds:.1f} s, log {log}",
               flush=True)
         failed += not passed
 
+    print("inside_bench: SRAM gate edges checked in all runs: "
+          + ", ".join(f"{port} {count} accesses" for port, count in totals.items()))
     print(f"inside_bench: {len(runs) - failed} of {len(runs)} runs passed in {time.time() - started:.0f} s")
     if failed:
         print("FAIL inside testbench runs")

@@ -13,9 +13,9 @@ CI_CHECKS = [
     ("sign-off lock, design, bench, coverage and mutants", ["make", "signoff-ci"]),
     ("four-state reset simulation", ["make", "reset-x-sim"]),
     ("four-state reset simulation rejects a missing reset", ["make", "test-reset-x-sim"]),
-    ("testbench runs with SRAM collision monitors and counter wraps", ["make", "inside-bench"]),
-    ("inside testbench rejects a shadow collision, a narrowed coarse time and a lost count bit",
-     ["make", "test-inside-bench"]),
+    ("testbench runs with SRAM collision monitors, counter wraps and SRAM gate edges", ["make", "inside-bench"]),
+    ("inside testbench rejects a shadow collision, a narrowed coarse time, a lost count bit and SRAM gates "
+     "without their edges", ["make", "test-inside-bench"]),
     ("proof that four counter pulses need no valid term", ["make", "valid-term-proof"]),
     ("valid term proof fails with scan_mode free", ["make", "test-valid-term-proof"]),
     ("flow stops on a bad constraint, macro or supply", ["make", "test-flow-checks"]),
@@ -38,6 +38,7 @@ SIGNOFF_CHECKS = [
     ("utilization of the L core and floorplan targets on the routed layout", ["make", "check-floorplan-final"]),
     ("scan shift through every chain of the routed netlist", ["make", "scan-sim-final"]),
     ("four-state reset simulation", ["make", "reset-x-sim"]),
+    ("testbench runs with SRAM collision monitors, counter wraps and SRAM gate edges", ["make", "inside-bench"]),
 ]
 
 CHECK_SETS = {"ci": CI_CHECKS, "signoff": SIGNOFF_CHECKS}

@@ -12,11 +12,18 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 SCRIPT = ROOT / "scripts" / "inside_bench.py"
 
-# Patch, a run that must fail with it, and a message that it must print
+# Patch, a run that must fail with it, and the messages that the run or its judgement must print
+GATE_PORTS = ["sram_512x32 write", "sram_512x32 read", "sram_256x32 write", "sram_256x32 read"]
 FAULTS = [
-    ("shadow_read_collision.patch", "+test=timeout +seed=4", "undefined SRAM collision"),
-    ("narrow_coarse_time.patch", "+test=wrap +seed=13", "directed case: trig_out expected 0001 seen 0000"),
-    ("qualified_count_bit20.patch", "+test=counts +seed=14", "QUALIFIED_COUNT expected 00100003 seen 00000003"),
+    ("shadow_read_collision.patch", "+test=timeout +seed=4", ["undefined SRAM collision"]),
+    ("narrow_coarse_time.patch", "+test=wrap +seed=13", ["directed case: trig_out expected 0001 seen 0000"]),
+    ("qualified_count_bit20.patch", "+test=counts +seed=14", ["QUALIFIED_COUNT expected 00100003 seen 00000003"]),
+    ("sram_gate_without_closing_edge.patch", "+test=fifo +seed=6",
+     [f"{port} clock did not pulse in the cycle after" for port in GATE_PORTS]),
+    ("sram_gate_without_access_edge.patch", "+test=fifo +seed=6",
+     [f"{port} clock did not pulse at the edge of" for port in GATE_PORTS]),
+    ("sram_fifo_read_ungated.patch", "+test=fifo +seed=6",
+     ["+test=fifo +seed=6 checked no access of a gated sram_256x32 read port"]),
 ]
 
 
@@ -35,7 +42,7 @@ def main():
         passed += ok
         failed += not ok
 
-    for patch_name, run, message in FAULTS:
+    for patch_name, run, messages in FAULTS:
         # Patch a copy of the RTL
         case = args.out / Path(patch_name).stem
         shutil.rmtree(case, ignore_errors=True)
@@ -61,7 +68,9 @@ def main():
                 f"{patch_name} fails the inside testbench runs")
         verdict(f"inside_bench: {run} failed" in result.stdout, f"{run} fails")
         run_log = case / "sim" / f"run.{run.replace('+', '').replace(' ', ',')}.log"
-        verdict(run_log.is_file() and message in run_log.read_text(), f"{run} reports: {message}")
+        run_text = (run_log.read_text() if run_log.is_file() else "") + result.stdout
+        for message in messages:
+            verdict(message in run_text, f"{run} reports: {message}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
