@@ -15,9 +15,9 @@ CI_CHECKS = [
     ("forced trigger ECO: sign-off lock, design and bench on the patched RTL", ["make", "signoff-ci-force"]),
     ("four-state reset simulation", ["make", "reset-x-sim"]),
     ("four-state reset simulation rejects a missing reset", ["make", "test-reset-x-sim"]),
-    ("testbench runs with SRAM collision monitors and counter wraps", ["make", "inside-bench"]),
-    ("inside testbench rejects a shadow collision, a narrowed coarse time and a lost count bit",
-     ["make", "test-inside-bench"]),
+    ("testbench runs with SRAM collision monitors, counter wraps and SRAM gate edges", ["make", "inside-bench"]),
+    ("inside testbench rejects a shadow collision, a narrowed coarse time, a lost count bit and SRAM gates "
+     "without their edges", ["make", "test-inside-bench"]),
     ("proof that four counter pulses need no valid term", ["make", "valid-term-proof"]),
     ("valid term proof fails with scan_mode free", ["make", "test-valid-term-proof"]),
     ("flow stops on a bad constraint, macro or supply", ["make", "test-flow-checks"]),
@@ -40,6 +40,7 @@ SIGNOFF_CHECKS = [
     ("utilization of the L core and floorplan targets on the routed layout", ["make", "check-floorplan-final"]),
     ("scan shift through every chain of the routed netlist", ["make", "scan-sim-final"]),
     ("four-state reset simulation", ["make", "reset-x-sim"]),
+    ("testbench runs with SRAM collision monitors, counter wraps and SRAM gate edges", ["make", "inside-bench"]),
     ("forced trigger ECO: sign-off of the ECO'd layout, every group in both modes at every corner",
      ["make", "eco-signoff-run"]),
     ("forced trigger ECO: clock report, both modes at ss and ff", ["make", "eco-clock-report"]),
@@ -48,7 +49,8 @@ SIGNOFF_CHECKS = [
     ("forced trigger ECO: floorplan targets on the routed layout", ["make", "eco-check-floorplan"]),
     ("forced trigger ECO: scan shift through every chain of the routed netlist", ["make", "eco-scan-sim"]),
     ("forced trigger ECO: four-state reset simulation of the patched RTL", ["make", "eco-reset-x-sim"]),
-    ("forced trigger ECO: testbench runs with SRAM monitors on the patched RTL", ["make", "eco-inside-bench"]),
+    ("forced trigger ECO: testbench runs with SRAM monitors, counter wraps and SRAM gate edges on the patched RTL",
+     ["make", "eco-inside-bench"]),
 ]
 
 CHECK_SETS = {"ci": CI_CHECKS, "signoff": SIGNOFF_CHECKS}
