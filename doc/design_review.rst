@@ -292,3 +292,173 @@ calculation from the views. The reset, four-state, scan and balancing cases held
        holds in the view, not necessarily in the macro.
      - minor
      - The plan says so, and every figure that rests on the views is marked as an estimate.
+
+Review of the forced trigger ECO
+--------------------------------
+
+The forced trigger of release 1.3 (``FORCE_TRIGGER``, plan section Forced trigger ECO) was
+reviewed from the requirements, the specification and the plan alone, without the RTL or its
+patch. The review worked forced and sequenced pulses in one cycle on one output and on
+different outputs, a level pulse that its prescaler holds back, a forced push at a full FIFO
+with a pop in the same cycle, both resets at their minimum length in each cycle of a
+``FORCE_TRIGGER`` transfer, a write during the clear walk, writes in adjacent transfers, the
+``IDENTIFICATION`` revision, scan shift and capture, the listed netlist change against the RTL
+change in every cycle including reset cycles, the timing of the new paths, and the ECO script
+against the ``[frozen]`` table of the ECO's sign-off configuration. It ran nothing, and every
+figure below is a hand calculation from the plan.
+
+The coincident pulse, prescaler, full FIFO, clear walk, adjacent transfer and scan cases held
+for the RTL change as the plan gives it. The core domain performs two accesses
+more than 8 ``apb_clk`` cycles apart (plan, section Reset), so a forced pulse never meets a
+``PRESCALE_n`` or ``SEQ_CONTROL`` write in one cycle. No flop is added, so the chains and the
+clock tree sinks stay as they are, and capture sees the new gates as ordinary logic between
+scan flops. The new paths also hold by estimate. From anywhere on the left edge to the
+``trig_out`` registers above the pin field (x = 1,801 to 2,300 um) is at most about 4.2 mm of
+wire, about 4.2 ns at ss_100C_1v60 at the plan's 1 ns per mm of buffered wire. With 1.5 ns of
+clock-to-output and decode, the path takes about 5.7 ns of the 11 ns that the period leaves
+after the uncertainty and the 1.1 ns spread of register latency. The path on through the forced
+push to the enable of a FIFO port 0 clock gate adds about 1.2 ns of logic and loses about 1.2 ns
+to the gate's earlier clock and setup, which still leaves about 3 ns. Every new gate lengthens a
+path or starts a long one, so no hold check gets tighter.
+
+Nine faults were found, and one finding was not accepted. FT-1 to FT-3 changed the wording of
+the specification. FT-4 and FT-5 are open there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FT-1
+     - ``FORCE_TRIGGER`` is written with 0x1. The core domain performs the write at edge w,
+       ``trig_out[0]`` pulses, and ``core_rst_n`` falls 1 ns after w. The reset clears the
+       access before ``core_acknowledge`` would be set, two edges after w, and the APB side,
+       which then sees the core reset, ends the transfer with ``apb_pslverr``. The
+       specification said that a transfer refused with ``apb_pslverr`` has no effect, so
+       software that repeats the write forces a second pulse.
+     - minor
+     - No design change, since the ECO adds no register that could hold the pulse until the
+       acknowledge. The specification now says that a ``FORCE_TRIGGER`` write can pulse and
+       still end with ``apb_pslverr`` (Ports, and Requests that meet on one resource).
+     - planned bench ``force``, with ``core_rst_n`` falling in each cycle from w to the end of
+       the transfer
+   * - FT-2
+     - A forced pulse alone. The Summary FIFO section took side, tag and latency from the
+       header event when a header-lane condition is in the fired vector, else from the
+       timeout event. With a fired vector of 0 that asks for the timeout event's side, tag
+       and age, where the next paragraph asks for bits 59:0 at 0.
+     - minor
+     - The sentence now applies to records of a sequenced pulse only.
+     - model tests; planned bench ``force`` (record of a forced pulse alone)
+   * - FT-3
+     - The Forced pulses paragraph gave a write no effect if ``core_rst_n`` is low at edge w
+       "or falls before it", with no bound. Read so, every write after the power-up reset
+       has no effect, and the table of requests that meet asks only that ``core_rst_n`` be
+       high at w and in the cycle before it.
+     - minor
+     - The paragraph now uses the table's bound: low at edge w or at any time in the cycle
+       before it.
+     - planned bench ``force``, with a core reset of minimum length in each cycle of a
+       ``FORCE_TRIGGER`` transfer
+   * - FT-4
+     - The slave takes a write of 0x1 to ``FORCE_TRIGGER``, and ``apb_rst_n`` falls at the
+       next ``apb_clk`` edge while the master keeps the transfer on the bus. The core side
+       performs the request that it took, and after the reset the kept transfer is performed
+       again as a new one (APB reset alone). ``trig_out[0]`` pulses twice and two records are
+       pushed, where the row for a ``FORCE_TRIGGER`` write across an APB reset gives one
+       pulse. Every write of release 1.2 could be repeated without harm.
+     - minor
+     - Open in the specification. The row is to read: "A write already taken by the core
+       side pulses, although the APB transfer is abandoned. A transfer that the master keeps
+       across the reset is performed again after it, so its bits pulse twice and two records
+       are pushed."
+     - none yet
+   * - FT-5
+     - ``PRESCALE_0`` = 3, and level 0 completes for the first time, so the prescaler holds
+       its pulse back, in the cycle in which bit 0 is forced. ``trig_out[0]`` pulses once.
+       The plan takes bits 59:0 from ``trig_next``, after the prescaler, so they are 0. The
+       specification's "sequenced pulse on the same output" and "cycle with a sequenced
+       pulse" can also be read as the level pulse, which gives the fired vector of the
+       completing event.
+     - minor
+     - Open in the specification. Forced pulses is to add: "A sequenced pulse is a level
+       pulse that its prescaler passes. A level pulse that the prescaler holds back adds
+       nothing to a forced record."
+     - none yet; planned bench ``force`` and model tests once the sentence is in
+   * - FT-6
+     - ``core_rst_n`` falls in the cycle in which a sequenced pulse of output 0 is due.
+       ``trig_out`` is low from the first edge of a reset, so the net at its D pin is
+       ``trig_next[0]`` gated by the core reset, while the record's mask pin takes
+       ``trig_next[0]`` itself unless release 1.2 gates the record too. The plan drives both
+       pins from one a21o. With the D-pin net as its old input, the mask pin (and the record
+       pins 59:0, if ``sequenced`` is taken from the same nets) differs from the patched RTL
+       at that edge. With the mask-pin net, ``trig_out[0]`` pulses at the first edge of the
+       reset. The offset 0 decode has the same trap: it is gated by the core reset, which is
+       right only if ``global_rdata`` has a synchronous reset, and ``core_rdata`` has none.
+     - minor
+     - Take each old net at its own pin: an a21o for the D pin and one for the mask pin
+       where their nets differ, ``sequenced`` from the old mask-pin nets, and the reset term
+       of each new gate as the register or pin that it feeds has it. The plan's table is to
+       name the release 1.2 nets that the patch uses.
+     - ECO sign-off ``equiv`` and ``rtl`` (macro inputs and register next states); gate-level
+       runs of bench ``force``
+   * - FT-7
+     - The FIFO is empty and ``FORCE_TRIGGER`` is written with 0x2, with no sequenced pulse.
+       The RTL change enters at the push request, so every user of the push follows: the
+       port 0 select of both FIFO macros, the write pointer, the level count, the overflow
+       flag, and the port 0 clock gates of both macros, which are enabled in the push cycle
+       and the next (plan, SRAM clock gates). The netlist change reaches only "the push net"
+       and the D pin of ``fifo_overflow``. Where synthesis built a gate enable or the level
+       count from its own copy of the push logic, the port 0 clock edge at w is gated off:
+       the pointer and the level advance, the macro keeps its old word, and the record shown
+       from cycle n + 2 is stale instead of mask 0x2 with bits 59:0 at 0. The plan's rule of
+       patching at register outputs and fed pins alone does not hold for the push net,
+       ``trig_next`` or the full term.
+     - serious
+     - List every register D pin and every macro and clock gate pin that the release 1.2
+       push reaches in the netlist, and patch each of them, or show from the netlist that
+       one net drives them all.
+     - ECO sign-off ``equiv`` and the gate-level runs; planned bench ``force`` (forced record
+       alone into an empty FIFO, read back, ``FIFO_LEVEL`` read)
+   * - FT-8
+     - ``IDENTIFICATION`` is read after the ECO. The offset 0 decode (nor4, nor2, and4b)
+       gives a select, but no listed gate merges it into the D pins of ``global_rdata[1:0]``,
+       which the read mux already drives: bit 1 needs the old net OR the select and bit 0 the
+       old net AND NOT the select. The row of the forced push lists no gate for the full term
+       or for the merges into the push net and the D pin of ``fifo_overflow``. As listed, the
+       patch cannot give revision 0x02.
+     - minor
+     - Add the merge gates to the table (or2 and and2b for the revision, and the gates of the
+       full term and of both merges), so that it is the cell list that the ECO script places
+       and the ``nets_rerouted`` goal counts.
+     - ECO sign-off ``equiv``, ``rtl`` and ``goals``; model tests and planned bench ``force``
+       read ``IDENTIFICATION`` as 0x5447_1002
+   * - FT-9
+     - The last ECO step sizes up the drivers that the extracted wires overload, as the base
+       flow's sizing stage does, and that stage legalizes every cell that it resizes. The
+       drivers of the changed nets are release 1.2 cells (register bus flops, the drivers of
+       ``trig_next`` and of the record nets). A larger cell with no free site beside it is
+       moved, and the ``[frozen]`` placement item fails. Left where it is, it overlaps its
+       neighbour and the placement check fails. The listed order also repairs the changed
+       nets after the refill and the extraction, so the repair's buffers land on fill and are
+       neither routed nor extracted. ``set_dont_touch`` does not keep the detailed router off
+       the wires of neighbouring nets either, so these count towards ``nets_rerouted``.
+     - minor
+     - Repair before the refill, and extract after the last change. Size a release 1.2 cell
+       only where it keeps its origin and grows into fill, else put a new buffer at its
+       output. Give the rerouted neighbours with the goal's figure.
+     - ECO sign-off ``frozen``, ``placement``, ``routing``, ``parasitics`` and ``goals``
+   * - FT-10
+     - ``core_rst_n`` falls 0.5 ns before edge w. The reset synchronizer's clear-to-output
+       delay, the and3b, the a21o and the flop's setup take more than that at ss_100C_1v60,
+       before any reset buffering, so ``trig_out`` takes the forced pulse at w, although the
+       specification gives no pulse when ``core_rst_n`` falls in the cycle before w.
+     - not accepted
+     - No change. Every flop of release 1.2 has the same window at the first edge of a reset,
+       and the specification counts reset edges in cycles throughout. No zero-delay
+       simulation can place an asynchronous edge inside the window.
+     - none

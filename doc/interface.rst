@@ -89,7 +89,9 @@ Ports
    * - ``apb_pslverr``
      - out
      - apb_clk
-     - The transfer had no effect because the core domain was in reset.
+     - The transfer found the core domain in reset and had no effect, except a
+       ``FORCE_TRIGGER`` write that the core domain performed just before the reset
+       (Requests that meet on one resource).
    * - ``scan_en``, ``scan_mode``
      - in
      - static
@@ -454,8 +456,8 @@ A forced pulse is not a level pulse. The prescaler does not count it, the sequen
 see it, and it neither restarts nor advances the sequence. A sequenced pulse on the same output
 in the same cycle gives one pulse, and the prescaler counts the level pulse as it would
 without the write. A forced pulse needs the core domain out of reset: if ``core_rst_n`` is low
-at edge w, or falls before it, the write has no effect. The header and timeout trigger
-latency above is unchanged by forced pulses.
+at edge w or at any time in the cycle before it, the write has no effect. The header and
+timeout trigger latency above is unchanged by forced pulses.
 
 Release 1.2 has no forced pulses: its address 0x044 reads 0 and ignores writes.
 
@@ -490,8 +492,9 @@ such an emulation.
      - Header lane: [1] paired, [0] any check flag (status bits 4:0). Timeout lane: the
        lowest limit index hit.
 
-Side, tag and latency come from the header event when a header-lane condition is in the fired
-vector, else from the timeout event, whose latency field is its age in ticks.
+In a record of a sequenced pulse, side, tag and latency come from the header event when a
+header-lane condition is in the fired vector, else from the timeout event, whose latency field
+is its age in ticks.
 
 A cycle with a sequenced pulse gives the record above, with the forced bits of that cycle
 added to the trigger mask. A cycle with forced pulses alone gives a record whose trigger mask
@@ -765,8 +768,9 @@ Requests that meet on one resource
        write.
    * - ``FORCE_TRIGGER`` write across a core reset
      - No pulse and no record unless ``core_rst_n`` is high at edge w and in the cycle
-       before it. A transfer refused with ``apb_pslverr`` has no effect. Release 1.2
-       ignores the write.
+       before it. A write performed at edge w pulses even when ``core_rst_n`` falls before
+       its transfer ends, and the transfer can then end with ``apb_pslverr``, so
+       ``apb_pslverr`` does not show that no pulse came. Release 1.2 ignores the write.
    * - ``FORCE_TRIGGER`` write across an APB reset
      - A write already taken by the core side pulses as usual, although the APB transfer is
        abandoned. Release 1.2 ignores the write.
