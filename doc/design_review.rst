@@ -331,7 +331,7 @@ to the gate's earlier clock and setup, which still leaves about 3 ns. Every new 
 path or starts a long one, so no hold check gets tighter.
 
 Nine faults were found, and one finding was not accepted. FT-1 to FT-3 changed the wording of
-the specification. FT-4 and FT-5 are open there.
+the specification. FT-4 and FT-5 were then added to it.
 
 .. list-table::
    :header-rows: 1
@@ -381,11 +381,10 @@ the specification. FT-4 and FT-5 are open there.
        pushed, where the row for a ``FORCE_TRIGGER`` write across an APB reset gives one
        pulse. Every write of release 1.2 could be repeated without harm.
      - minor
-     - Open in the specification. The row is to read: "A write already taken by the core
-       side pulses, although the APB transfer is abandoned. A transfer that the master keeps
-       across the reset is performed again after it, so its bits pulse twice and two records
-       are pushed."
-     - none yet
+     - The specification's row now says that a transfer kept across the APB reset is
+       performed again, so its bits pulse twice and two records are pushed, as every write of
+       release 1.2 is repeated.
+     - bench ``force`` (APB reset case)
    * - FT-5
      - ``PRESCALE_0`` = 3, and level 0 completes for the first time, so the prescaler holds
        its pulse back, in the cycle in which bit 0 is forced. ``trig_out[0]`` pulses once.
@@ -394,10 +393,10 @@ the specification. FT-4 and FT-5 are open there.
        pulse" can also be read as the level pulse, which gives the fired vector of the
        completing event.
      - minor
-     - Open in the specification. Forced pulses is to add: "A sequenced pulse is a level
-       pulse that its prescaler passes. A level pulse that the prescaler holds back adds
-       nothing to a forced record."
-     - none yet; planned bench ``force`` and model tests once the sentence is in
+     - Forced pulses now defines a sequenced pulse as a level pulse that its prescaler passes,
+       and says that a held-back level pulse adds nothing to a forced record. The RTL change
+       takes the fields from the prescaler's output, as the plan states.
+     - bench ``force`` and model tests (prescaled coincidence)
    * - FT-6
      - ``core_rst_n`` falls in the cycle in which a sequenced pulse of output 0 is due.
        ``trig_out`` is low from the first edge of a reset, so the net at its D pin is

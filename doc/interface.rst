@@ -452,7 +452,9 @@ the cycle that begins at edge w. In simulation, where each synchronizer takes ex
 edges, w is the fourth ``core_clk`` edge after the ``apb_clk`` edge at which the slave takes
 the transfer. In silicon the request synchronizer can take one edge more.
 
-A forced pulse is not a level pulse. The prescaler does not count it, the sequencer does not
+A sequenced pulse is a level pulse that its prescaler passes. A level pulse that the prescaler
+holds back is not one, and adds nothing to the record of a forced pulse in its cycle. A forced
+pulse is not a level pulse. The prescaler does not count it, the sequencer does not
 see it, and it neither restarts nor advances the sequence. A sequenced pulse on the same output
 in the same cycle gives one pulse, and the prescaler counts the level pulse as it would
 without the write. A forced pulse needs the core domain out of reset: if ``core_rst_n`` is low
@@ -772,8 +774,9 @@ Requests that meet on one resource
        its transfer ends, and the transfer can then end with ``apb_pslverr``, so
        ``apb_pslverr`` does not show that no pulse came. Release 1.2 ignores the write.
    * - ``FORCE_TRIGGER`` write across an APB reset
-     - A write already taken by the core side pulses as usual, although the APB transfer is
-       abandoned. Release 1.2 ignores the write.
+     - A write already taken by the core side pulses, although the APB transfer is abandoned.
+       A transfer that the master keeps across the reset is performed again after it, so its
+       bits pulse twice and two records are pushed. Release 1.2 ignores the write.
    * - ``FORCE_TRIGGER`` write of 0
      - No effect. Release 1.2 ignores every write.
    * - ``FORCE_TRIGGER`` and ``PRESCALE_n`` or ``SEQ_CONTROL`` written at one time

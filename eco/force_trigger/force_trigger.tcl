@@ -79,25 +79,14 @@ proc pin_centre {iterms} {
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-# The copy of a signal whose driver is nearest a point: the net itself or one behind a chain of
-# its buffers. Delay cells of hold repair are not followed.
-proc nearest_copy {net point} {
-    lassign $point x y
-    set best $net
-    set best_distance 1e18
+# A net and every net behind a chain of its buffers. Delay cells of hold repair are not followed.
+proc buffer_copies {net} {
+    set copies {}
     set queue [list $net]
     while {[llength $queue]} {
         set current [lindex $queue 0]
         set queue [lrange $queue 1 end]
-        set driver [$current getFirstOutput]
-        if {$driver ne "NULL"} {
-            lassign [pin_centre [list $driver]] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $current
-                set best_distance $distance
-            }
-        }
+        lappend copies $current
         foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} continue
@@ -105,6 +94,24 @@ proc nearest_copy {net point} {
             if {$output ne "NULL"} {
                 lappend queue $output
             }
+        }
+    }
+    return $copies
+}
+
+# The copy of a signal whose driver is nearest a point
+proc nearest_copy {net point} {
+    lassign $point x y
+    set best $net
+    set best_distance 1e18
+    foreach copy [buffer_copies $net] {
+        set driver [$copy getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [pin_centre [list $driver]] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $copy
+            set best_distance $distance
         }
     }
     return $best
@@ -194,31 +201,56 @@ foreach pin $record_pins {
     incr bit
 }
 
-# Push a forced record when the FIFO has room, and count it as dropped when it is full
-set push [named_net u_summary_fifo.push]
-set push_driver [$push getFirstOutput]
-set push_point [pin_centre [list $push_driver]]
-set level_top [register_output "u_summary_fifo.level_count\[8\]"]
-set popped [register_output u_summary_fifo.popped]
-set written [add_cell or4_1 force_trigger_written $push_point X [list \
+# Add a forced write to the FIFO's push request. Synthesis merged the request into the write
+# pointer's logic as well as into the push net, so the request is changed at the one gate that
+# reads all four trig_next copies, and every user of the request follows.
+set copies [dict create]
+foreach net $trigger_next {
+    foreach copy [buffer_copies $net] {
+        dict set copies [$copy getName] [$net getName]
+    }
+}
+set request_gates {}
+foreach inst [$block getInsts] {
+    if {[string match force_trigger_* [$inst getName]]} continue
+    set sources {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [dict exists $copies [$net getName]]} {
+            lappend sources [dict get $copies [$net getName]]
+        }
+    }
+    if {[llength [lsort -unique $sources]] == 4} {
+        lappend request_gates $inst
+    }
+}
+if {[llength $request_gates] != 1} {
+    error "eco: [llength $request_gates] gates read all four trig_next copies, one expected"
+}
+set request_gate [lindex $request_gates 0]
+set request_master [[$request_gate getMaster] getName]
+if {![string match sky130_fd_sc_hd__nor4_* $request_master]} {
+    error "eco: the push request gate [$request_gate getName] is a $request_master, a nor4 expected"
+}
+puts "eco: push request from [$request_gate getName] ($request_master)"
+
+set request_output [$request_gate findITerm Y]
+set request_point [pin_centre [list $request_output]]
+set written [add_cell or4_1 force_trigger_written $request_point X [list \
     A [lindex $wdata 0] B [lindex $wdata 1] C [lindex $wdata 2] D [lindex $wdata 3]]]
-set force_any [add_cell and2_1 force_trigger_any $push_point X [list A $force_write B $written]]
-set room [add_cell nand2b_1 force_trigger_room $push_point Y [list A_N $popped B $level_top]]
-set full [add_cell and2b_1 force_trigger_full $push_point X [list A_N $popped B $level_top]]
+set force_any [add_cell and2_1 force_trigger_any $request_point X [list A $force_write B $written]]
 
-set sequenced_push [odb::dbNet_create $block force_trigger_sequenced_push]
-$push_driver disconnect
-$push_driver connect $sequenced_push
-set push_cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__a21o_1] force_trigger_push]
-$push_cell setLocation {*}$push_point
-$push_cell setPlacementStatus PLACED
-[$push_cell findITerm A1] connect $force_any
-[$push_cell findITerm A2] connect $room
-[$push_cell findITerm B1] connect $sequenced_push
-[$push_cell findITerm X] connect $push
-
-insert_before [[register u_summary_fifo.fifo_overflow] findITerm D] a21o_1 force_trigger_overflow B1 X [list \
-    A1 $force_any A2 $full]
+# The gate gives the request inverted, so the new request is low only when neither source asks
+set request_net [$request_output getNet]
+set sequenced_request [odb::dbNet_create $block force_trigger_sequenced_request]
+$request_output disconnect
+$request_output connect $sequenced_request
+set request_cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2b_1] force_trigger_request]
+$request_cell setLocation {*}$request_point
+$request_cell setPlacementStatus PLACED
+[$request_cell findITerm A_N] connect $force_any
+[$request_cell findITerm B] connect $sequenced_request
+[$request_cell findITerm X] connect $request_net
 
 # Read the revision as 0x02: bit 0 cleared and bit 1 set when offset 0 is selected outside reset
 set identification [add_cell nor4_1 force_trigger_identification_low $bus_point Y [list \
