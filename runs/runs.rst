@@ -368,3 +368,13 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 576,829 (cells)
      - release_1_2.rst
+   * - release 1.2 layout with ``hold4623`` taken out, scratch timing sessions only
+     - 89193b7
+     - sign-off timing, every corner and mode, no rebuild
+     - +1.069
+     - 0.000
+     - +0.056 (ff)
+     - not run
+     - not run
+     - 576,819 (cells)
+     - hold_cell_fifo_rd_en.rst
