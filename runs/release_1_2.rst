@@ -173,7 +173,7 @@ and the cell counts come from ``make power-report`` on each build.
 The recovery spent 0.336 ns of setup in ``func`` at the slow corner. The worst path now runs
 from ``fifo_rd_en``, through a 1.13 ns hold delay cell (``hold4623``) that hold repair put at
 the input at the clock tree stage, to the FIFO's output register, whose clock the ECO delays by
-0.39 ns to hold the port skew. Why the clock tree stage needed that cell was not traced. Setup
+0.39 ns to hold the port skew. The clock tree stage needed that cell for a hold check at placement that the sign-off corners do not need (run record hold_cell_fifo_rd_en.rst). Setup
 in ``shift`` gained 0.138 ns, and hold at the fast corner gained too. Hold cells grew by 57: 89
 more at the clock tree stage (725 against 636), 5 more after global routing (34 against 29) and
 37 fewer in the ECO (13 against 50).
