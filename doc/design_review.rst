@@ -408,10 +408,10 @@ the specification. FT-4 and FT-5 were then added to it.
        reset. The offset 0 decode has the same trap: it is gated by the core reset, which is
        right only if ``global_rdata`` has a synchronous reset, and ``core_rdata`` has none.
      - minor
-     - Take each old net at its own pin: an a21o for the D pin and one for the mask pin
-       where their nets differ, ``sequenced`` from the old mask-pin nets, and the reset term
-       of each new gate as the register or pin that it feeds has it. The plan's table is to
-       name the release 1.2 nets that the patch uses.
+     - Each pin keeps its own old net: one a21o in front of each ``trig_out`` D pin and one
+       in front of each mask pin, and ``sequenced`` from the ``trig_next`` nets, with the core
+       reset only in ``force_write``. Both ``global_rdata`` bits have a synchronous reset in
+       release 1.2, which the select's reset term matches. The plan's table names the nets.
      - ECO sign-off ``equiv`` and ``rtl`` (macro inputs and register next states); gate-level
        runs of bench ``force``
    * - FT-7
@@ -427,9 +427,11 @@ the specification. FT-4 and FT-5 were then added to it.
        patching at register outputs and fed pins alone does not hold for the push net,
        ``trig_next`` or the full term.
      - serious
-     - List every register D pin and every macro and clock gate pin that the release 1.2
-       push reaches in the netlist, and patch each of them, or show from the netlist that
-       one net drives them all.
+     - Confirmed in the release 1.2 netlist: the write pointer's logic reads the push request
+       through its own and4b, not the push net. The patch therefore changes the request at
+       its one source, the nor4 that reads all four ``trig_next`` copies, which feeds the push
+       net, that and4b, the level count and the overflow flag. The script finds that gate by
+       query and stops unless exactly one nor4 reads all four copies.
      - ECO sign-off ``equiv`` and the gate-level runs; planned bench ``force`` (forced record
        alone into an empty FIFO, read back, ``FIFO_LEVEL`` read)
    * - FT-8
@@ -440,9 +442,9 @@ the specification. FT-4 and FT-5 were then added to it.
        or for the merges into the push net and the D pin of ``fifo_overflow``. As listed, the
        patch cannot give revision 0x02.
      - minor
-     - Add the merge gates to the table (or2 and and2b for the revision, and the gates of the
-       full term and of both merges), so that it is the cell list that the ECO script places
-       and the ``nets_rerouted`` goal counts.
+     - The plan's table now lists every gate that the script adds, the and2b and or2 of the
+       revision and the and2b of the push request included. The full term is not needed, since
+       the request is changed ahead of it.
      - ECO sign-off ``equiv``, ``rtl`` and ``goals``; model tests and planned bench ``force``
        read ``IDENTIFICATION`` as 0x5447_1002
    * - FT-9
@@ -456,9 +458,10 @@ the specification. FT-4 and FT-5 were then added to it.
        neither routed nor extracted. ``set_dont_touch`` does not keep the detailed router off
        the wires of neighbouring nets either, so these count towards ``nets_rerouted``.
      - minor
-     - Repair before the refill, and extract after the last change. Size a release 1.2 cell
-       only where it keeps its origin and grows into fill, else put a new buffer at its
-       output. Give the rerouted neighbours with the goal's figure.
+     - The plan's text was out of order: the script repairs on placement estimates before it
+       routes, extracts after every routing, and refills last. Whether the sizing touched a
+       release 1.2 cell, and the rerouted neighbours, are given in the ECO's run record with
+       the ``frozen`` result.
      - ECO sign-off ``frozen``, ``placement``, ``routing``, ``parasitics`` and ``goals``
    * - FT-10
      - ``core_rst_n`` falls 0.5 ns before edge w. The reset synchronizer's clear-to-output

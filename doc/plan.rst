@@ -880,9 +880,11 @@ single-cycle ``core_clk`` paths that need no constraint of their own.
      - The trigger mask and the push request take ``trig_next`` OR ``force_pulse``. Bits 59:0
        of the record are 0 unless some ``trig_next`` bit is 1.
 
-The netlist patch follows the RTL change gate for gate, at register outputs and at the pins
-that the change feeds, so that it needs no knowledge of how synthesis built the logic in
-between.
+The netlist patch follows the RTL change gate for gate. It takes each old signal at a register
+output, at a pin that the change feeds, or at the one gate that forms the push request, so that
+it depends on little of how synthesis built the logic in between. Every gate that carries the
+forced write is gated by the core reset, and each pin keeps its own old net, so the reset cycles
+match the RTL too.
 
 .. list-table::
    :header-rows: 1
@@ -890,25 +892,32 @@ between.
 
    * - New logic
      - Connected to
-   * - Decode of offset 0x11 with ``reg_write``, ``global_select`` and the core reset (nor4,
-       and4, and3b)
-     - ``force_write``
-   * - One a21o for each output
-     - The D pin of each ``trig_out`` register, and the record's mask pins at the high FIFO
-       macro: old net OR (``force_write`` AND ``reg_wdata[n]``)
-   * - OR of ``trig_next[3:0]`` (or4)
-     - ``sequenced``
-   * - 60 and2
-     - Record pins 59:0 of both FIFO macros: old net AND ``sequenced``
-   * - ``force_write`` AND any of ``reg_wdata[3:0]`` (or4, and2), and the FIFO's full term
-       from ``level_count[8]`` and ``popped``
-     - The push net (old push OR forced push that finds room) and the D pin of
-       ``fifo_overflow`` (old OR forced push that finds the FIFO full)
-   * - Decode of offset 0 with ``global_select`` and the core reset (nor4, nor2, and4b)
-     - The D pins of ``global_rdata[1:0]``, which change the revision from 0x01 to 0x02
+   * - ``force_write``: nor4 of ``reg_offset`` bits 1, 2, 3 and 5, and4 of bits 0 and 4 with
+       ``reg_write`` and ``global_select``, and3b with the core reset
+     - The gates below
+   * - One a21o in front of the D pin of each ``trig_out`` register
+     - Old D net OR (``force_write`` AND ``reg_wdata[n]``). The old net already holds the
+       register's synchronous reset.
+   * - One a21o in front of each of the record's mask pins, din0[31:28] of the high FIFO macro
+     - Old pin net OR (``force_write`` AND ``reg_wdata[n]``)
+   * - ``sequenced``: or4 of the four ``trig_next`` nets, and one and2 in front of each of the
+       record's pins 59:0 (din0[31:0] of the low macro, din0[27:0] of the high one)
+     - Old pin net AND ``sequenced``
+   * - ``force_trigger_any``: or4 of ``reg_wdata[3:0]`` and and2 with ``force_write``, and an
+       and2b behind the nor4 that reads all four ``trig_next`` copies
+     - The inverted push request, which feeds the push net, the write pointer, the level count
+       and the overflow flag. Synthesis merged the request into the write pointer's logic as
+       well as into the push net, so the request is changed at its one source.
+   * - Offset 0 select: nor4 of ``reg_offset`` bits 0 to 3, nor2 of bits 4 and 5, and4b with
+       ``global_select`` and the core reset. An and2b in front of the D pin of
+       ``global_rdata[0]`` and an or2 in front of that of ``global_rdata[1]``
+     - Bit 0 loses the select and bit 1 gains it, which turns revision 0x01 into 0x02. Both
+       registers have a synchronous reset, which the reset term of the select matches.
 
-The script places each new cell in the free sites beside its loads, legalizes only the new
-cells, routes the changed nets incrementally, repairs antennas, refills, extracts both corners,
-repairs slew, capacitance and timing on the changed nets alone (every other net and cell is
-held with ``set_dont_touch``), and then sizes the drivers that the extracted wires overload,
-as the base flow does after its own ECO. The clock tree is not touched.
+The script removes the fill, places each new cell at the pins that it serves, and repairs slew,
+capacitance and timing on placement estimates with every release 1.2 cell and net held by
+``set_dont_touch``, so that only the new nets get buffers. It then legalizes the new cells with
+every other cell locked, routes the changed nets incrementally, repairs antennas, and extracts
+both corners. On the extracted wires it sizes the drivers that the wires overload, as the base
+flow does after its own ECO, routes and extracts again where that changed anything, and refills
+last. The clock tree is not touched.
