@@ -209,7 +209,12 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "With scan_mode at 1 the tester drives each domain's reset straight through the synchronizer's bypass, and holds it steady while shifting."
 
-# Faults of the forced trigger, each caught by the force bench run
+# Faults of the forced trigger, each caught by the force bench run. The patch names the patched
+# copy under build/force_trigger/src, which the fault's copy of the build holds.
+[[fault]]
+name = "force_record_keeps_fields"
+patch = "tests/cases/faults/force_record_keeps_fields.patch"
+fails = "bench:run/test=force,seed=15"
 
 # Targets of the ECO: a small change, and the release 1.2 power and area goals
 [[goal]]
