@@ -921,3 +921,31 @@ every other cell locked, routes the changed nets incrementally, repairs antennas
 both corners. On the extracted wires it sizes the drivers that the wires overload, as the base
 flow does after its own ECO, routes and extracts again where that changed anything, and refills
 last. The clock tree is not touched.
+
+Testbench of the ECO
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench patch adds the ``force`` run (``+test=force +seed=15``), which covers the forced
+pulse cases of the specification. The sign-off allows twelve bench runs, so the ECO's design
+description runs two release 1.2 tests in one simulation,
+``+test=table +seed=3 +test2=fifo +seed2=6``. These are the two shortest runs, at 33,307 ns and
+41,397 ns of simulated time against 82,607 ns for ``timeout``, the next one (each run's
+``reset asserted`` line on the patched RTL). They also test different units, the tag table and
+the summary FIFO. The release 1.2 design description keeps its twelve runs.
+
+After the first test has made its end-of-run checks, the testbench asserts both resets with both
+clocks running for at least the minimum length, and restores its own state and its model with
+the error count kept. It then places time zero of the second test on a ``core_clk`` period
+boundary and stretches one low phase of ``apb_clk``, so that the second test gets the clock
+phase, timestamps and random draws of its seed, and releases both resets as at power-up. A
+trace of every port at each falling ``core_clk`` edge and rising ``apb_clk`` edge, taken once
+from the second test's time zero, was the same as in a run of ``fifo`` alone. Each test prints
+its error count, and the run ends with ``BENCH FAIL`` if either has an error.
+
+The three faults that the release 1.2 configuration plants for the ``table`` run
+(``tag_table_without_w2_forwarding``, ``mismatch_writes_table`` and
+``failed_completion_stays_open``) were applied by hand to the patched RTL. Each fails the folded
+run with the same errors as the ``table`` run alone (14, 10 and 4), and the ``fifo`` part of the
+run still passes. A FIFO fault made for this check, a full flag that ignores the pop of the
+previous cycle, passes the ``table`` part and fails the ``fifo`` part with the same 5 errors as
+the ``fifo`` run alone.

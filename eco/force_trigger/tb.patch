@@ -6,7 +6,7 @@ diff -ruN a/design.json b/design.json
      "data": ["tests/cases"],
      "seconds": 40,
 -    "plusargs": ["+test=workload +seed=1", "+test=cases +seed=2", "+test=table +seed=3", "+test=timeout +seed=4", "+test=sequencer +seed=5", "+test=fifo +seed=6", "+test=conditions +seed=7", "+test=registers +seed=8", "+test=random +seed=9", "+test=reset_core +seed=10", "+test=reset_apb +seed=11", "+test=reset_both +seed=12"]
-+    "plusargs": ["+test=workload +seed=1", "+test=cases +seed=2", "+test=table +seed=3", "+test=timeout +seed=4", "+test=sequencer +seed=5", "+test=fifo +seed=6", "+test=conditions +seed=7", "+test=registers +seed=8", "+test=random +seed=9", "+test=reset_core +seed=10", "+test=reset_apb +seed=11", "+test=reset_both +seed=12", "+test=force +seed=15"]
++    "plusargs": ["+test=workload +seed=1", "+test=cases +seed=2", "+test=table +seed=3 +test2=fifo +seed2=6", "+test=timeout +seed=4", "+test=sequencer +seed=5", "+test=conditions +seed=7", "+test=registers +seed=8", "+test=random +seed=9", "+test=reset_core +seed=10", "+test=reset_apb +seed=11", "+test=reset_both +seed=12", "+test=force +seed=15"]
    },
    "spec": "doc/interface.rst",
    "model": "model/trigger_model.py",
@@ -619,7 +619,20 @@ diff -ruN a/tb/reset_tests.svh b/tb/reset_tests.svh
 diff -ruN a/tb/trigger_engine_tb.sv b/tb/trigger_engine_tb.sv
 --- a/tb/trigger_engine_tb.sv
 +++ b/tb/trigger_engine_tb.sv
-@@ -176,6 +176,16 @@
+@@ -115,6 +115,12 @@
+   int          note_count     = 0;
+   real         reset_time_ns  = 0.0;
+   real         reset_start_ns = 0.0;
++  real         run_start_ns   = 0.0;
++  int          test_errors_before = 0;
++
++  // Second test of a folded run (+test2 and +seed2), started from a reset of both domains
++  string       second_test    = "";
++  int unsigned second_seed    = 0;
+ 
+   `include "engine_model.svh"
+   `include "header_builders.svh"
+@@ -176,6 +182,16 @@
    real    core_reset_change_ns = 0.0;
    real    apb_setup_ns    = 0.0;
  
@@ -636,7 +649,7 @@ diff -ruN a/tb/trigger_engine_tb.sv b/tb/trigger_engine_tb.sv
    function automatic void fail(string message);
      /*verilator no_inline_task*/
      error_count++;
-@@ -223,6 +233,7 @@
+@@ -223,6 +239,7 @@
  
    // Sample the reset and number the cycles
    always @(posedge core_clk) begin
@@ -644,7 +657,7 @@ diff -ruN a/tb/trigger_engine_tb.sv b/tb/trigger_engine_tb.sv
      if (core_rst_n !== 1'b1) begin
        core_state = CORE_IN_RESET;
      end else if (core_state != CORE_RUNNING) begin
-@@ -249,6 +260,10 @@
+@@ -249,6 +266,10 @@
        apb_release_edge = apb_edges;
        apb_reset_edges  = 0;
      end
@@ -655,7 +668,7 @@ diff -ruN a/tb/trigger_engine_tb.sv b/tb/trigger_engine_tb.sv
    end
  
    // apb_pready is gated low by the APB reset itself
-@@ -262,7 +277,7 @@
+@@ -262,7 +283,7 @@
  
    function automatic logic [3:0] expected_trig(longint m);
      if (case_mode) return case_trig.exists(m) ? case_trig[m] : 4'd0;
@@ -664,7 +677,7 @@ diff -ruN a/tb/trigger_engine_tb.sv b/tb/trigger_engine_tb.sv
    endfunction
  
    // Pop and push of the edge that began cycle m
-@@ -296,7 +311,7 @@
+@@ -296,7 +317,7 @@
          note($sformatf("bench model record %s differs from the case record %s", hex64(model_record[m]),
                         hex64(record)));
      end else begin
@@ -673,7 +686,7 @@ diff -ruN a/tb/trigger_engine_tb.sv b/tb/trigger_engine_tb.sv
        if (size_before == FIFO_DEPTH) begin
          overflow_count = saturating_increment(overflow_count);
          return;
-@@ -308,7 +323,9 @@
+@@ -308,7 +329,9 @@
  
    function automatic void check_outputs(longint m);
      logic [3:0] expected;
@@ -684,7 +697,7 @@ diff -ruN a/tb/trigger_engine_tb.sv b/tb/trigger_engine_tb.sv
      if ($isunknown(trig_out)) fail($sformatf("trig_out is unknown (%b)", trig_out));
      else if (trig_out !== expected) fail($sformatf("trig_out expected %b seen %b", expected, trig_out));
      if (case_mode) begin
-@@ -317,14 +334,18 @@
+@@ -317,14 +340,18 @@
                         model_trig.exists(m) ? model_trig[m] : 4'd0, expected));
      end
      check_directed(m, expected);
@@ -705,7 +718,7 @@ diff -ruN a/tb/trigger_engine_tb.sv b/tb/trigger_engine_tb.sv
    endfunction
  
    function automatic void check_fifo_display(longint m);
-@@ -548,6 +569,7 @@
+@@ -548,14 +575,15 @@
    `include "reset_tests.svh"
    `include "wrap_tests.svh"
    `include "valid_term_tests.svh"
@@ -713,7 +726,17 @@ diff -ruN a/tb/trigger_engine_tb.sv b/tb/trigger_engine_tb.sv
  
    // Hold both resets from time zero, then read the identification register
    task automatic start_engine();
-@@ -564,7 +586,7 @@
+     /*verilator no_inline_task*/
+-    #(100.3);
++    #(run_start_ns + 100.3 - $realtime);
+     drive_apb_reset(1'b1);
+     release_core_reset();
+-    reset_time_ns += $realtime;
++    reset_time_ns += $realtime - run_start_ns;
+     wait_cycle(-505);
+     learn_conditions();
+   endtask
+@@ -564,7 +592,7 @@
      /*verilator no_inline_task*/
      logic [31:0] identification;
      apb_read(12'h000, identification);
@@ -722,7 +745,200 @@ diff -ruN a/tb/trigger_engine_tb.sv b/tb/trigger_engine_tb.sv
          identification[15:8] < 8 || identification[15:8] > 16) begin
        fail($sformatf("IDENTIFICATION reads %h", identification));
      end else begin
-@@ -663,6 +685,7 @@
+@@ -595,16 +623,27 @@
+     $display("FIGURE trigger_latency_cycles %0d", latency);
+   endfunction
+ 
+-  task automatic finish_run();
++  // Checks at the end of each test
++  task automatic finish_test();
+     /*verilator no_inline_task*/
++    real length_ns;
+     print_figures();
+     if (directed_trig.size() != 0) fail($sformatf("%0d directed expectations were never reached", directed_trig.size()));
+     if (apb_wait_max > 0)
+       $display("INFO APB access phases of %0d to %0d apb_clk cycles", apb_wait_min,
+                apb_wait_max);
+-    $display("INFO reset asserted %0.0f ns of %0.0f ns", reset_time_ns, $realtime);
+-    if (reset_time_ns * 2.0 >= $realtime) fail("the resets were asserted for half of the run or more");
++    length_ns = $realtime - run_start_ns;
++    $display("INFO reset asserted %0.0f ns of %0.0f ns", reset_time_ns, length_ns);
++    if (reset_time_ns * 2.0 >= length_ns) fail("the resets were asserted for half of the run or more");
+     if (note_count > 0) $display("INFO %0d notes from the bench model", note_count);
++    if (second_test != "")
++      $display("INFO test %s seed %0d: %0d errors", test_name, seed, error_count - test_errors_before);
++    test_errors_before = error_count;
++  endtask
++
++  task automatic finish_run();
++    /*verilator no_inline_task*/
++    finish_test();
+     if (error_count == 0) begin
+       $display("BENCH PASS");
+     end else begin
+@@ -622,17 +661,24 @@
+     $finish;
+   endtask
+ 
+-  initial begin
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
+-    void'($value$plusargs("period_ns=%f", core_period_ns));
+-    void'($value$plusargs("error_prints=%d", error_prints));
++  // Draw the clock phase and the timestamps from the test's seed
++  function automatic void seed_test();
+     void'($urandom(seed));
+     apb_phase_ns   = real'($urandom_range(24000)) / 1000.0;
+     timestamp_base = $urandom();
+     model_reset();
+     $display("INFO test %s seed %0d core_clk %0.3f ns apb_clk %0.3f ns phase %0.3f ns", test_name, seed,
+              core_period_ns, apb_period_ns, apb_phase_ns);
++  endfunction
++
++  initial begin
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("seed=%d", seed));
++    void'($value$plusargs("test2=%s", second_test));
++    if (second_test != "" && !$value$plusargs("seed2=%d", second_seed)) fail("+test2 given without +seed2");
++    void'($value$plusargs("period_ns=%f", core_period_ns));
++    void'($value$plusargs("error_prints=%d", error_prints));
++    seed_test();
+     fork
+       core_clock_process();
+       apb_clock_process();
+@@ -640,9 +686,131 @@
+     join_none
+     start_engine();
+     run_test();
++    if (second_test != "") begin
++      finish_test();
++      start_second_test();
++      run_test();
++    end
+     finish_run();
+   end
+ 
++  // Bench state as at time zero, but for the error count, with both resets still asserted
++  function automatic void restore_bench(real start_ns);
++    /*verilator no_inline_task*/
++    run_start_ns  = start_ns;
++    reset_time_ns = 0.0;
++    note_count    = 0;
++
++    // Core domain and header schedule
++    core_state        = CORE_ASSERTED;
++    cycle             = -64'sd1000000;
++    rd_en_sampled     = 1'b0;
++    shown_before_edge = 1'b0;
++    late_reported     = -64'sd1000000;
++    schedule_data.delete();
++    schedule_time.delete();
++    last_scheduled  = -64'sd1000000;
++    traffic_enabled = 1'b0;
++    traffic_percent = 100;
++    reset_noise     = 1'b1;
++    traffic_tags           = 16;
++    traffic_request_pct    = 35;
++    traffic_completion_pct = 45;
++    traffic_other_pct      = 12;
++    traffic_error_pct      = 6;
++    pop_mode    = POP_ALWAYS;
++    pop_percent = 50;
++    forced_read.delete();
++
++    // Expectations
++    case_mode = 1'b0;
++    case_trig.delete();
++    case_source.delete();
++    case_records.delete();
++    directed_trig.delete();
++    directed_record.delete();
++    observed_trigger_cycles.delete();
++    expected_trigger_sources.delete();
++    num_conditions = 12;
++
++    // APB master and its bookkeeping
++    master_psel    = 1'b0;
++    master_penable = 1'b0;
++    master_pwrite  = 1'b0;
++    master_paddr   = '0;
++    master_pwdata  = '0;
++    -> apb_drive;
++    apb_in_reset           = 1'b1;
++    apb_reset_edges        = 0;
++    apb_edges              = 0;
++    apb_release_edge       = -64'sd1000;
++    apb_last_end           = -1.0;
++    apb_wait_min           = 1000;
++    apb_wait_max           = 0;
++    apb_completion_edge    = -1000;
++    apb_setup_edge         = -1000;
++    apb_previous_irregular = 1'b1;
++    core_reset_change_ns   = start_ns;
++    apb_setup_ns           = start_ns;
++
++    // Forced trigger writes and counter moves
++    last_core_rise_ns = start_ns;
++    force_setup_armed = 1'b0;
++    force_take_count  = 0;
++    force_w           = 0;
++    force_w_valid     = 1'b0;
++    trig_pulse_count  = '{0, 0, 0, 0};
++    force_phase_min   = 100.0;
++    force_phase_max   = 0.0;
++    force_value       = '0;
++    force_done        = 1'b1;
++    force_slverr      = 1'b0;
++    force_aborted     = 1'b0;
++    scanner_counter_step  = '0;
++    scanner_counter_moved = 1'b0;
++    qualified_count_start = '0;
++    qualified_count_moved = 1'b0;
++  endfunction
++
++  // Start the second test of a folded run as its own run would start
++  // Both resets are held for the minimum length with both clocks running. Time zero of the second
++  // test is then placed on a core_clk period boundary, and the next rising apb_clk edge is moved to
++  // the phase that the second seed gives. From there the clocks, the resets and the random draws
++  // follow the second test's own run.
++  task automatic start_second_test();
++    /*verilator no_inline_task*/
++    real phase_ns;
++    real start_ns;
++    test_name = second_test;
++    seed      = second_seed;
++    void'($urandom(seed));
++    phase_ns = real'($urandom_range(24000)) / 1000.0;
++
++    // Reset both domains
++    move_between_core_edges();
++    assert_core_reset();
++    drive_apb_reset(1'b0);
++    #(MINIMUM_RESET_NS);
++
++    // Stretch one low phase of apb_clk so that it rises at the new phase after time zero
++    @(negedge apb_clk);
++    start_ns = core_period_ns * $ceil(($realtime + apb_period_ns / 2.0 + 0.5 - phase_ns) / core_period_ns);
++    apb_stretch_ns = start_ns + phase_ns - $realtime - apb_period_ns / 2.0;
++
++    // Restore the bench before the core_clk edge at time zero, and reseed after it, since that
++    // edge draws input noise that the second test's own run never draws
++    #(start_ns - 0.001 - $realtime);
++    restore_bench(start_ns);
++    #(0.002);
++    hdr_valid     = 1'b0;
++    hdr_data      = '0;
++    hdr_timestamp = '0;
++    fifo_rd_en    = 1'b0;
++    seed_test();
++    if (apb_phase_ns != phase_ns) fail($sformatf("apb_clk phase %0.3f ns placed, %0.3f ns drawn", phase_ns, apb_phase_ns));
++    start_engine();
++  endtask
++
+   task automatic run_test();
+     /*verilator no_inline_task*/
+     case (test_name)
+@@ -663,6 +831,7 @@
        "reset_both": test_reset_both();
        "wrap":       test_wrap();
        "counts":     test_counts();
