@@ -117,7 +117,7 @@ proc nearest_copy {net point} {
     return $best
 }
 
-# A new cell at a point, with its output on a new net of the same name. The inputs are given as
+# A new cell at a point, with its output on a new net named after it. The inputs are given as
 # pin and net pairs, each net taken at its copy nearest the cell.
 proc add_cell {master name point output inputs} {
     set block [ord::get_db_block]
@@ -128,7 +128,7 @@ proc add_cell {master name point output inputs} {
     foreach {pin net} $inputs {
         [$inst findITerm $pin] connect [nearest_copy $net $point]
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$inst findITerm $output] connect $net
     return $net
 }
@@ -160,12 +160,14 @@ foreach bit {0 1 2 3} {
 set reset [named_net core_reset]
 set bus_point [pin_centre [lmap bit {0 1 2 3 4 5} {[register "u_config_registers.reg_offset\[$bit\]"] findITerm Q}]]
 
-# Decode a global write to FORCE_TRIGGER, offset 0x11, outside the core reset
+# Decode a global write to FORCE_TRIGGER, offset 0x11. The trig_out registers take it outside
+# the core reset only, since their old D nets hold their synchronous reset.
 set offset_zeros [add_cell nor4_1 force_trigger_offset_zeros $bus_point Y [list \
     A [lindex $offset 1] B [lindex $offset 2] C [lindex $offset 3] D [lindex $offset 5]]]
 set offset_ones [add_cell and4_1 force_trigger_offset_ones $bus_point X [list \
     A [lindex $offset 0] B [lindex $offset 4] C $reg_write D $global_select]]
-set force_write [add_cell and3b_1 force_trigger_write $bus_point X [list \
+set force_write [add_cell and2_1 force_trigger_write $bus_point X [list A $offset_zeros B $offset_ones]]
+set force_output [add_cell and3b_1 force_trigger_write_outside_reset $bus_point X [list \
     A_N $reset B $offset_zeros C $offset_ones]]
 
 # Load each trig_out register with its old input or the forced bit
@@ -173,7 +175,7 @@ set trigger_next {}
 for {set n 0} {$n < 4} {incr n} {
     set trigger [register "g_prescaler\[$n\].u_prescaler.trig_out"]
     insert_before [$trigger findITerm D] a21o_1 force_trigger_output_$n B1 X [list \
-        A1 $force_write A2 [lindex $wdata $n]]
+        A1 $force_output A2 [lindex $wdata $n]]
     lappend trigger_next [named_net "g_prescaler\[$n\].u_prescaler.trig_next"]
 }
 
@@ -312,14 +314,34 @@ write_verilog $out_dir/force_trigger.v
 write_verilog -include_pwr_gnd $out_dir/force_trigger_power.v
 report_stage force_trigger
 
-# Count what changed against the start
+# Count what changed against the start, fill aside
 set changed_nets [changed_nets $before]
-set fill_after [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] FILLER_*]]
+set final [cell_masters]
+set added 0
+set resized 0
+foreach {name master} $final {
+    if {[string match FILLER_* $name]} continue
+    if {![dict exists $kept $name]} {
+        incr added
+    } elseif {[dict get $kept $name] ne $master} {
+        incr resized
+    }
+}
+set removed 0
+foreach name [dict keys $kept] {
+    if {![dict exists $final $name]} {
+        incr removed
+    }
+}
+set fill_after [llength [lsearch -all -glob [dict keys $final] FILLER_*]]
+set seconds [expr {[clock seconds] - $started}]
 set fp [open $out_dir/force_trigger_changes.txt w]
 puts $fp "nets_changed [llength $changed_nets]"
-puts $fp "cells_added [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] force_trigger_*]] patch"
+puts $fp "cells_added $added"
+puts $fp "cells_removed $removed"
+puts $fp "cells_resized $resized"
 puts $fp "fill_before $fill_before"
 puts $fp "fill_after $fill_after"
-puts $fp "seconds [expr {[clock seconds] - $started}]"
+puts $fp "seconds $seconds"
 close $fp
-puts "eco: [llength $changed_nets] nets changed, done in [expr {[clock seconds] - $started}] s"
+puts "eco: [llength $changed_nets] nets changed, $added cells added, $removed removed, $resized resized, in $seconds s"

@@ -28,13 +28,15 @@ diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
    logic [31:0] header_count;
    logic [NUM_COUNTERS-1:0] counter_event;
    logic [NUM_COUNTERS-1:0] counter_clear;
-@@ -145,6 +149,11 @@
+@@ -145,6 +149,13 @@
    assign device_write = global_write && reg_offset == REG_DEVICE_REQUESTER_ID[5:0];
    assign header_clear = global_write && reg_offset == REG_HEADER_COUNT[5:0];
  
 +  // Force the written trigger outputs in the cycle after the write
-+  // The reset term keeps a write still held on the bus when the reset asserts from pulsing.
-+  assign force_write = global_write && reg_offset == REG_FORCE_TRIGGER[5:0] && !reset;
++  // The decode has no reset term, to keep the core reset's tree off the push request. A write
++  // still on the bus as the reset asserts leaves nothing, because the reset clears trig_out and
++  // the FIFO's pointers at the same edge.
++  assign force_write = global_write && reg_offset == REG_FORCE_TRIGGER[5:0];
 +  assign force_pulse = reg_wdata[3:0] & {4{force_write}};
 +
    for (genvar k = 0; k < 4; k++) begin : g_timeout_write
