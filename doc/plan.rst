@@ -859,8 +859,12 @@ that edits the finished 1.2 database.
 
 The RTL change adds no register. The write is decoded from the register bus registers that
 every unit already reads (``reg_write``, ``global_select``, ``reg_offset`` and
-``reg_wdata[3:0]``), gated by the core reset, and the result loads the ``trig_out`` registers
-one edge later, which is the edge at which a written configuration register takes its value.
+``reg_wdata[3:0]``), and the result loads the ``trig_out`` registers one edge later, which is
+the edge at which a written configuration register takes its value. The decode has no reset
+term. A write still on the bus as the core reset asserts leaves nothing, because the reset
+clears ``trig_out`` and the FIFO's pointers and level at the same edge, and a reset term would
+put the core reset's tree, which reaches the left edge 9.6 ns after the clock at ss_100C_1v60,
+on the path of the push request into the write pointer.
 So no flop joins a scan chain, the clock tree keeps its sinks, and the new paths are ordinary
 single-cycle ``core_clk`` paths that need no constraint of their own.
 
@@ -872,7 +876,7 @@ single-cycle ``core_clk`` paths that need no constraint of their own.
      - Change
    * - ``config_registers``
      - ``force_pulse[3:0]`` = ``reg_wdata[3:0]`` when a global write to offset 0x11 is on the
-       bus and the core reset is low. The revision field of ``IDENTIFICATION`` becomes 0x02.
+       bus. The revision field of ``IDENTIFICATION`` becomes 0x02.
    * - ``trigger_prescaler``
      - The ``trig_out`` register loads ``trig_next`` OR ``force_pulse[n]``. The count logic
        still sees only the level pulse.
@@ -882,9 +886,9 @@ single-cycle ``core_clk`` paths that need no constraint of their own.
 
 The netlist patch follows the RTL change gate for gate. It takes each old signal at a register
 output, at a pin that the change feeds, or at the one gate that forms the push request, so that
-it depends on little of how synthesis built the logic in between. Every gate that carries the
-forced write is gated by the core reset, and each pin keeps its own old net, so the reset cycles
-match the RTL too.
+it depends on little of how synthesis built the logic in between. Each pin keeps its own old
+net. Where that net holds a register's synchronous reset, as at the D pins of ``trig_out`` and
+``global_rdata``, the new term is gated by the core reset too, so the reset cycles match the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -893,10 +897,11 @@ match the RTL too.
    * - New logic
      - Connected to
    * - ``force_write``: nor4 of ``reg_offset`` bits 1, 2, 3 and 5, and4 of bits 0 and 4 with
-       ``reg_write`` and ``global_select``, and3b with the core reset
-     - The gates below
+       ``reg_write`` and ``global_select``, and2 of the two. Beside it an and3b of the same two
+       with the core reset.
+     - The gates below. The and3b feeds only the ``trig_out`` registers.
    * - One a21o in front of the D pin of each ``trig_out`` register
-     - Old D net OR (``force_write`` AND ``reg_wdata[n]``). The old net already holds the
+     - Old D net OR (``force_write`` outside reset AND ``reg_wdata[n]``). The old net holds the
        register's synchronous reset.
    * - One a21o in front of each of the record's mask pins, din0[31:28] of the high FIFO macro
      - Old pin net OR (``force_write`` AND ``reg_wdata[n]``)
