@@ -34,17 +34,26 @@ $(ECO_FLOW)/1_synth.inputs: $(ECO_BUILD)/sources.done $(KIT_DIR)/kit.done FORCE
 $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1_synth.inputs
 	RTL_FILES="$(ECO_RTL)" OUT_DIR=$(ECO_FLOW) $(RUN) 1_synth --out $(ECO_FLOW) -- $(YOSYS) -c flow/scripts/1_synth.tcl
 
-# The ECO script on the finished release 1.2 database and its extracted parasitics
+# The ECO on the finished release 1.2 database: the patch and its routing, the sizing on its
+# extracted wires, and the fill. Each step saves a database, as the base flow's stages do.
 eco-flow: $(ECO_FLOW)/$(ECO_NAME).odb
 
-$(ECO_FLOW)/$(ECO_NAME).inputs: $(FLOW_OUT)/13_finish.odb FORCE
-	@$(HASH) $@ $(ECO_PATCHES)/$(ECO_NAME).tcl $(FLOW_OUT)/13_finish.odb $(call stage_libs,13_finish) \
-		flow/lib/eco.tcl flow/lib/sizing.tcl flow/lib/extract.tcl flow/lib/repair.tcl $(SDC_FILE) $(KIT_VIEWS) \
-		$(BACK_VALUES)
+ECO_STAGE_INPUTS = $(call stage_libs,13_finish) flow/lib/eco.tcl flow/lib/sizing.tcl flow/lib/extract.tcl \
+	flow/lib/repair.tcl flow/lib/checks.tcl flow/lib/floorplan.tcl $(SDC_FILE) $(KIT_VIEWS) $(BACK_VALUES)
 
-$(ECO_FLOW)/$(ECO_NAME).odb: $(ECO_FLOW)/$(ECO_NAME).inputs
-	START_DIR=$(FLOW_OUT) OUT_DIR=$(ECO_FLOW) $(RUN) $(ECO_NAME) --out $(ECO_FLOW) -- taskset -c $(ROUTE_CPUS) \
-		stdbuf -oL -eL $(OPENROAD) -no_init -no_splash -exit $(ECO_PATCHES)/$(ECO_NAME).tcl
+# One ECO step: $(1) is the database it writes, $(2) its script and $(3) the database it starts from
+define eco_step
+$(ECO_FLOW)/$(1).inputs: $(3) FORCE
+	@$$(HASH) $$@ $(2) $(3) $$(ECO_STAGE_INPUTS)
+
+$(ECO_FLOW)/$(1).odb: $(ECO_FLOW)/$(1).inputs
+	START_DIR=$$(FLOW_OUT) OUT_DIR=$$(ECO_FLOW) $$(RUN) $(1) --out $$(ECO_FLOW) -- taskset -c $$(ROUTE_CPUS) \
+		stdbuf -oL -eL $$(OPENROAD) -no_init -no_splash -exit $(2)
+endef
+
+$(eval $(call eco_step,$(ECO_NAME)_routed,$(ECO_PATCHES)/$(ECO_NAME).tcl,$(FLOW_OUT)/13_finish.odb))
+$(eval $(call eco_step,$(ECO_NAME)_sized,$(ECO_PATCHES)/size.tcl,$(ECO_FLOW)/$(ECO_NAME)_routed.odb))
+$(eval $(call eco_step,$(ECO_NAME),$(ECO_PATCHES)/finish.tcl,$(ECO_FLOW)/$(ECO_NAME)_sized.odb))
 
 eco-gds: $(ECO_FLOW)/$(TOP).gds
 
@@ -72,7 +81,7 @@ $(ECO_FINISH): $(ECO_FLOW)/$(ECO_NAME).odb
 # Hand-off views of the ECO'd layout. Their headers name the last commit that changed the base
 # layout's inputs or the ECO script.
 ECO_VIEWS := $(ECO_BUILD)/views
-ECO_LAYOUT_INPUTS := $(LAYOUT_INPUTS) $(ECO_PATCHES)/$(ECO_NAME).tcl
+ECO_LAYOUT_INPUTS := $(LAYOUT_INPUTS) $(wildcard $(ECO_PATCHES)/*.tcl)
 ECO_LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(ECO_LAYOUT_INPUTS))$(if $(shell git status --porcelain -- \
 	$(ECO_LAYOUT_INPUTS)),+changes)
 

@@ -21,6 +21,39 @@ another run, the other figures (outline, macros, pins and straps, which release 
 change) were read from the layout of the sign-off of commit 01e8ce8 (run record
 signoff_sixth.rst).
 
+Release 1.3
+-----------
+
+Release 1.3 adds the forced trigger to release 1.2 as a functional ECO on its routed layout
+(run record eco_force_trigger.rst). You see these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change in release 1.3
+   * - ``FORCE_TRIGGER`` at 0x044
+     - New, write-only. Each bit of [3:0] written as 1 pulses ``trig_out[n]`` once, in the
+       cycle that begins at the edge where the core domain performs the write. In release 1.2
+       the address reads 0 and ignores writes.
+   * - ``IDENTIFICATION``
+     - Revision 0x02 in place of 0x01, so that software can tell the releases apart.
+   * - Summary FIFO records
+     - A cycle with forced pulses alone pushes a record whose trigger mask holds the forced
+       bits and whose bits 59:0 are 0. A forced bit in a cycle with a sequenced pulse is added
+       to that record's mask. A forced push at a full FIFO is dropped and counted in
+       ``OVERFLOW_COUNT``.
+
+Nothing else that you see changes. The outline, the pins and their order, the supplies, the
+clock trees, the scan chains, the port budgets and the trigger latency of header and timeout
+events are those of release 1.2, and the ECO adds no flop. The release 1.3 views are committed
+under ``views/force_trigger/`` beside the release 1.2 views in ``views/``. Their LEF and pin
+order equal those of release 1.2 apart from the commit named in their header lines. The timing
+models differ only in the figures that the ECO's rerouted nets move, as the run record gives.
+The clock, interface, supply and antenna figures in the rest of this guide were read from the
+release 1.2 layout.
+
 Outline and placement
 ---------------------
 

@@ -5,8 +5,6 @@ source $::env(FLOW_DIR)/lib/floorplan.tcl
 source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(FLOW_DIR)/lib/extract.tcl
 source $::env(FLOW_DIR)/lib/eco.tcl
-source $::env(FLOW_DIR)/lib/sizing.tcl
-source $::env(FLOW_DIR)/lib/checks.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 set ::clock_tree_built 1
 set start_dir $::env(START_DIR)
@@ -280,68 +278,10 @@ repair_timing -verbose -hold -hold_margin 0.1 -setup_margin 0.1
 unset_dont_touch $old_cells
 unset_dont_touch $old_nets
 
-# Legalize only the new cells and route the changed nets, with antenna repair
-set changed [route_changed_nets $before $kept force_trigger]
+# Legalize only the new cells and route the changed nets, with antenna repair. The database is
+# written before the extraction, which rewrites the wires and drops the router's patches.
+set changed [route_changed_nets $before $kept force_trigger_routed]
 write_db $out_dir/force_trigger_routed.odb
 extract_corners $out_dir/force_trigger_routed
 report_stage force_trigger_routed
-
-# Size the drivers that the extracted wires overload, as the base flow does after its ECO
-set before_sizing [net_signatures]
-set kept_sizing [cell_masters]
-global_route -start_incremental
-set sized [size_up_overloaded_drivers 4 $out_dir/force_trigger_overloads.rpt sky130_fd_sc_hd__buf_8]
-puts "eco: $sized cells sized up or added on the extracted wires"
-if {[route_changed_nets $before_sizing $kept_sizing force_trigger_size] > 0} {
-    write_db $out_dir/force_trigger_sized.odb
-    extract_corners $out_dir/force_trigger_sized
-    set parasitics $out_dir/force_trigger_sized
-} else {
-    set parasitics $out_dir/force_trigger_routed
-}
-foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    file copy -force ${parasitics}_$corner.spef $out_dir/force_trigger_$corner.spef
-}
-
-# Refill every free site and write the final views
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-check_supplies
-write_db $out_dir/force_trigger.odb
-write_def $out_dir/force_trigger.def
-write_verilog $out_dir/force_trigger.v
-write_verilog -include_pwr_gnd $out_dir/force_trigger_power.v
-report_stage force_trigger
-
-# Count what changed against the start, fill aside
-set changed_nets [changed_nets $before]
-set final [cell_masters]
-set added 0
-set resized 0
-foreach {name master} $final {
-    if {[string match FILLER_* $name]} continue
-    if {![dict exists $kept $name]} {
-        incr added
-    } elseif {[dict get $kept $name] ne $master} {
-        incr resized
-    }
-}
-set removed 0
-foreach name [dict keys $kept] {
-    if {![dict exists $final $name]} {
-        incr removed
-    }
-}
-set fill_after [llength [lsearch -all -glob [dict keys $final] FILLER_*]]
-set seconds [expr {[clock seconds] - $started}]
-set fp [open $out_dir/force_trigger_changes.txt w]
-puts $fp "nets_changed [llength $changed_nets]"
-puts $fp "cells_added $added"
-puts $fp "cells_removed $removed"
-puts $fp "cells_resized $resized"
-puts $fp "fill_before $fill_before"
-puts $fp "fill_after $fill_after"
-puts $fp "seconds $seconds"
-close $fp
-puts "eco: [llength $changed_nets] nets changed, $added cells added, $removed removed, $resized resized, in $seconds s"
+puts "eco: $changed nets changed and routed in [expr {[clock seconds] - $started}] s"
