@@ -353,8 +353,9 @@ the specification. FT-4 and FT-5 were then added to it.
      - No design change, since the ECO adds no register that could hold the pulse until the
        acknowledge. The specification now says that a ``FORCE_TRIGGER`` write can pulse and
        still end with ``apb_pslverr`` (Ports, and Requests that meet on one resource).
-     - planned bench ``force``, with ``core_rst_n`` falling in each cycle from w to the end of
-       the transfer
+     - bench ``force`` (test=force, seed=15): writes around core resets, with the pulse checked
+       exactly. The ``apb_pslverr`` outcome is printed, not checked, since the specification
+       allows both.
    * - FT-2
      - A forced pulse alone. The Summary FIFO section took side, tag and latency from the
        header event when a header-lane condition is in the fired vector, else from the
@@ -362,7 +363,7 @@ the specification. FT-4 and FT-5 were then added to it.
        and age, where the next paragraph asks for bits 59:0 at 0.
      - minor
      - The sentence now applies to records of a sequenced pulse only.
-     - model tests; planned bench ``force`` (record of a forced pulse alone)
+     - model tests; bench ``force`` (every bit of a forced-only record)
    * - FT-3
      - The Forced pulses paragraph gave a write no effect if ``core_rst_n`` is low at edge w
        "or falls before it", with no bound. Read so, every write after the power-up reset
@@ -371,8 +372,8 @@ the specification. FT-4 and FT-5 were then added to it.
      - minor
      - The paragraph now uses the table's bound: low at edge w or at any time in the cycle
        before it.
-     - planned bench ``force``, with a core reset of minimum length in each cycle of a
-       ``FORCE_TRIGGER`` transfer
+     - bench ``force``: writes around core resets, no pulse where the specification gives
+       none; model tests
    * - FT-4
      - The slave takes a write of 0x1 to ``FORCE_TRIGGER``, and ``apb_rst_n`` falls at the
        next ``apb_clk`` edge while the master keeps the transfer on the bus. The core side
@@ -384,7 +385,8 @@ the specification. FT-4 and FT-5 were then added to it.
      - The specification's row now says that a transfer kept across the APB reset is
        performed again, so its bits pulse twice and two records are pushed, as every write of
        release 1.2 is repeated.
-     - bench ``force`` (APB reset case)
+     - none: the bench does not keep a transfer on the bus across an APB reset, and fails if
+       one is kept. Open.
    * - FT-5
      - ``PRESCALE_0`` = 3, and level 0 completes for the first time, so the prescaler holds
        its pulse back, in the cycle in which bit 0 is forced. ``trig_out[0]`` pulses once.
@@ -432,8 +434,8 @@ the specification. FT-4 and FT-5 were then added to it.
        its one source, the nor4 that reads all four ``trig_next`` copies, which feeds the push
        net, that and4b, the level count and the overflow flag. The script finds that gate by
        query and stops unless exactly one nor4 reads all four copies.
-     - ECO sign-off ``equiv`` and the gate-level runs; planned bench ``force`` (forced record
-       alone into an empty FIFO, read back, ``FIFO_LEVEL`` read)
+     - ECO sign-off ``equiv`` and the gate-level runs; bench ``force`` (forced records read
+       back from the FIFO, a forced push at a full FIFO)
    * - FT-8
      - ``IDENTIFICATION`` is read after the ECO. The offset 0 decode (nor4, nor2, and4b)
        gives a select, but no listed gate merges it into the D pins of ``global_rdata[1:0]``,
@@ -445,7 +447,7 @@ the specification. FT-4 and FT-5 were then added to it.
      - The plan's table now lists every gate that the script adds, the and2b and or2 of the
        revision and the and2b of the push request included. The full term is not needed, since
        the request is changed ahead of it.
-     - ECO sign-off ``equiv``, ``rtl`` and ``goals``; model tests and planned bench ``force``
+     - ECO sign-off ``equiv``, ``rtl`` and ``goals``; model tests and bench ``force``
        read ``IDENTIFICATION`` as 0x5447_1002
    * - FT-9
      - The last ECO step sizes up the drivers that the extracted wires overload, as the base

@@ -1,0 +1,150 @@
+Forced trigger ECO
+==================
+
+Release 1.3 adds ``FORCE_TRIGGER`` (interface specification, Prescalers and trigger outputs) to
+the signed-off release 1.2 layout as a functional ECO. The RTL, constraints and flow of release
+1.2 are unchanged, so ``make`` rebuilds its database exactly. The change is three patches in
+``eco/force_trigger/`` (RTL, reference model, testbench), which ``make eco-sources`` applies to a
+copy under ``build/force_trigger/src``, and three scripts that edit the finished database
+``build/flow/13_finish.odb``: ``force_trigger.tcl`` (the netlist patch, repair of the new nets
+and their routing), ``size.tcl`` (driver sizing on the extracted wires) and ``finish.tcl``
+(fill). ``make eco-flow`` runs them, ``make eco-views`` writes the views, and
+``signoff/trigger_engine_force.toml`` signs the result off with the locked limits, a
+``[frozen]`` table and its own goals. The plan (section Forced trigger ECO) lists every gate of
+the patch.
+
+The netlist patch
+-----------------
+
+No tool computes a functional patch, so the script builds it from the RTL change, gate for gate,
+and takes each old signal where the 1.2 netlist has it under a name that synthesis keeps: the
+register bus flops of ``config_registers``, the four ``trig_next`` nets, the core reset net, the
+D pins of ``trig_out`` and ``global_rdata``, and the ``din0`` pins of the two FIFO macros. Each
+new gate takes its inputs from the copy of the signal, behind the signal's own buffers, whose
+driver is nearest, and is placed at the pins that it serves. The patch adds 81 cells and no flop,
+so the scan chains and the clock tree sinks stay as they are.
+
+The push request needed a look at the netlist. Synthesis had merged the request into the write
+pointer's logic as well as into the push net::
+
+    sky130_fd_sc_hd__nor2b_4 _49046_ (.A(net5856), .B_N(_22894_), .Y(\u_summary_fifo.push ));
+    sky130_fd_sc_hd__and4b_1 _49430_ (.A_N(net5856), .B(_22894_), .C(\u_summary_fifo.write_pointer[1] ), ...
+
+so a gate at the push net would have left the write pointer behind (design review FT-7). The
+request is changed instead at its one source, the nor4 that reads all four ``trig_next`` copies.
+The script finds that gate by query and stops unless there is exactly one::
+
+    eco: push request from _49044_ (sky130_fd_sc_hd__nor4_4)
+
+An edit-only run (the patch, written out before any repair) was checked against the patched
+RTL's synthesis with the sign-off's ``equiv``, ``rtl`` and ``structure`` before any routing. All
+three passed (``equiv`` in 22 s, ``rtl`` in 67 s).
+
+Steps and failed attempts
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Run
+     - What happened
+     - Cause and what followed
+   * - 1
+     - Make rebuilt the clock tree stage of the development build.
+     - That build's clock tree stage was older than a comment change in flow/lib/eco.tcl, so its
+       input hash differed. Stopped within two minutes, and the ECO was developed on a copy of
+       the clean release 1.2 build, whose stage hashes all match.
+   * - 2
+     - ``eco: no register u_config_registers.reg_offset[0]`` after 35 s.
+     - The database escapes the brackets of instance and net names. The lookups strip and add
+       the escapes.
+   * - 3
+     - Stopped in detailed routing.
+     - The push net fix of FT-7 above: the first script put an OR at the push net.
+   * - 4
+     - The edit-only netlist failed ``equiv``: ``ERROR: Failed to detect width for identifier
+       \force_trigger_record_32``.
+     - Each new net had its cell's name, which Verilog does not allow. The nets are named
+       ``CELL_out``.
+   * - 5
+     - Routed in 1,148 s. Setup WNS at ss_100C_1v60 fell from +0.768 to +0.462 ns on the flow's
+       extraction.
+     - The worst path ran from the core reset synchronizer through the reset tree, which
+       reaches the left edge 9.6 ns after the clock edge, into the decode's reset term, the
+       push request and the write pointer's adder. The FIFO needs no reset term, because the
+       reset clears its pointers and level at the same edge, so the RTL patch and the script
+       dropped it there and keep it only for the ``trig_out`` registers. The run also ended on
+       a quoting error in its last line.
+   * - 6
+     - Routed and sized in 1,085 s, setup back at +0.768 ns. The views' LEF differed from release
+       1.2's in two antenna figures of ``scan_in[7]``.
+     - The script extracted and then went on to size in the same session, and the extraction
+       rewrites every wire and drops the router's patches, here a met3 patch on
+       ``scan_in[7]``. The base flow avoids this by saving each stage before it extracts and
+       starting the next stage from the saved database. The ECO was split the same way into
+       its three scripts.
+   * - 7
+     - Patch and routing 777 s, sizing 403 s, fill 109 s. The LEF and pin order equal release
+       1.2's apart from the header line.
+     - The layout of release 1.3 (commit 7726ba4).
+
+Run 7 in figures
+----------------
+
+The patch step removed 318,872 fill cells, added the 81 cells of the patch, and its repair on
+placement estimates, with every release 1.2 cell and net held by ``set_dont_touch``, resized 5
+new cells and put 6 buffers on 3 new nets. Legalization moved the new cells by 7.8 um at most.
+The router changed 174 nets and ended with no violation, and one antenna round put in 48 diodes.
+On the extracted wires, the sizing step found three drivers over their limits: two ``buf_8`` of
+the ``reg_wdata`` bus, on which the patch had hung new loads, each got a ``buf_8`` at its output,
+and the ``global_select`` register went from ``sdfxtp_2`` to ``sdfxtp_4`` in its own place.
+These routed with 9 changed nets. The fill step put back 318,811 fill cells.
+
+The timing that the flow reads on its own extraction is that of release 1.2 at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow figure
+     - Release 1.2 (13_finish)
+     - After the patch and routing
+     - After sizing and fill
+   * - Setup WNS, ss_100C_1v60
+     - +0.768 ns
+     - +0.768 ns
+     - +0.768 ns
+   * - Hold WNS, ss_100C_1v60 and ff_n40C_1v95
+     - +0.202 and +0.056 ns
+     - +0.202 and +0.056 ns
+     - +0.202 and +0.056 ns
+   * - Cells without taps and fill
+     - 47,586
+     - 47,720
+     - 47,723
+   * - Cell area without taps and fill
+     - 576,829 um2
+     - 577,571 um2
+     - 577,604 um2
+
+Views
+-----
+
+``make eco-views`` writes the views of the ECO'd layout into ``build/force_trigger/views``, and
+the LEF, the four timing models and the pin order are committed under ``views/force_trigger/``.
+The LEF and the pin order equal those of release 1.2 apart from their header line::
+
+    $ diff views/trigger_engine.lef views/force_trigger/trigger_engine.lef
+    2c2
+    < # Generated by flow/scripts/14_views.tcl from the routed layout of commit 4c196b6e94f6ff2b83de3bcba6226c8d33349f79.
+    ---
+    > # Generated by flow/scripts/14_views.tcl from the routed layout of commit 7726ba4e3509ccb5c99c905a6f957b7b1efa79a5.
+    $ diff views/trigger_engine_pins.txt views/force_trigger/trigger_engine_pins.txt
+    2c2
+    < # Generated by flow/scripts/14_views.tcl from the routed layout of commit 4c196b6e94f6ff2b83de3bcba6226c8d33349f79.
+    ---
+    > # Generated by flow/scripts/14_views.tcl from the routed layout of commit 7726ba4e3509ccb5c99c905a6f957b7b1efa79a5.
+
+The timing models differ in about 1,570 lines each, by fractions of a picosecond (for example
+3.23838 to 3.23864 ns), because the new wires beside the clock nets change their coupling, and
+in the area figure.
