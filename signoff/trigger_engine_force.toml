@@ -9,13 +9,11 @@ synth = "build/force_trigger/flow/1_synth.v"
 odb = "build/force_trigger/flow/force_trigger.odb"
 gds = "build/force_trigger/flow/trigger_engine.gds"
 
-# The ECO edits the finished release 1.2 database. Fill gives way where a new cell goes and is put
-# back everywhere else under the same names, which follow the row and site.
+# The ECO edits the finished release 1.2 database. It removes the fill and puts it back after the
+# new cells, and the fill cells are named by row and site, so no start cell is listed as changed.
 [frozen]
 start = "build/flow/13_finish.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "Fill cells are named by row and site; the ECO removes the fill where its new cells and their buffers and diodes are placed, and refills the rest of each gap under new names."
 
 # Hand-off views of the ECO'd layout committed under views/force_trigger/, held to the ones that make eco-views writes
 [[rebuilt]]

@@ -115,8 +115,30 @@ proc nearest_copy {net point} {
     return $best
 }
 
+# A new net that carries an old signal to new loads: a buffer beside the driver of the signal's
+# copy nearest the point, one for each copy. The old net so gains one short stub, and the new
+# loads hang on a net of their own, which the repair below may buffer while the old nets are held.
+set branches [dict create]
+proc branch {net point} {
+    global branches
+    set copy [nearest_copy $net $point]
+    set name [$copy getName]
+    if {![dict exists $branches $name]} {
+        set block [ord::get_db_block]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] \
+            force_trigger_branch_[dict size $branches]]
+        $buffer setLocation {*}[pin_centre [list [$copy getFirstOutput]]]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $copy
+        set output [odb::dbNet_create $block [$buffer getName]_out]
+        [$buffer findITerm X] connect $output
+        dict set branches $name $output
+    }
+    return [dict get $branches $name]
+}
+
 # A new cell at a point, with its output on a new net named after it. The inputs are given as
-# pin and net pairs, each net taken at its copy nearest the cell.
+# pin and net pairs. An old net is taken through its branch, a net of the patch directly.
 proc add_cell {master name point output inputs} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
@@ -124,7 +146,11 @@ proc add_cell {master name point output inputs} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     foreach {pin net} $inputs {
-        [$inst findITerm $pin] connect [nearest_copy $net $point]
+        if {[string match force_trigger_* [$net getName]]} {
+            [$inst findITerm $pin] connect $net
+        } else {
+            [$inst findITerm $pin] connect [branch $net $point]
+        }
     }
     set net [odb::dbNet_create $block ${name}_out]
     [$inst findITerm $output] connect $net
