@@ -385,8 +385,11 @@ the specification. FT-4 and FT-5 were then added to it.
      - The specification's row now says that a transfer kept across the APB reset is
        performed again, so its bits pulse twice and two records are pushed, as every write of
        release 1.2 is repeated.
-     - none: the bench does not keep a transfer on the bus across an APB reset, and fails if
-       one is kept. Open.
+     - bench ``force``: a write kept on the bus across an APB reset that falls 0 to 3 cycles
+       after the slave took it. Both pulses are checked at their edges (the second at the
+       fourth ``core_clk`` edge after the slave takes the kept write, four ``apb_clk`` edges
+       after the release), both records bit for bit, and the completion 10 or 11 cycles after
+       the release. A write kept from its setup phase across the reset pulses once, after it.
    * - FT-5
      - ``PRESCALE_0`` = 3, and level 0 completes for the first time, so the prescaler holds
        its pulse back, in the cycle in which bit 0 is forced. ``trig_out[0]`` pulses once.

@@ -954,3 +954,23 @@ run with the same errors as the ``table`` run alone (14, 10 and 4), and the ``fi
 run still passes. A FIFO fault made for this check, a full flag that ignores the pop of the
 previous cycle, passes the ``table`` part and fails the ``fifo`` part with the same 5 errors as
 the ``fifo`` run alone.
+
+The ``force`` run also keeps a ``FORCE_TRIGGER`` write on the bus across an APB reset. The
+specification gives a transfer set up in the first ``apb_clk`` cycle after the APB reset 10 or
+11 cycles and one set up in the second cycle 9 or 10, four and three more than a transfer to an
+idle slave. The testbench therefore expects the slave to take the kept write again at the
+fourth edge after the first edge that samples ``apb_rst_n`` high, and its pulse at the fourth
+``core_clk`` edge after that. It moves the ``apb_clk`` phase during the reset so that this edge
+is at least 0.5 ns from a ``core_clk`` edge.
+
+Writes set up 50 to 125 ns (2 to 5 ``apb_clk`` cycles) after ``core_rst_n`` rises may complete
+normally or with ``apb_pslverr``. The testbench accepts either outcome. It requires the pulse at
+edge w with a normal completion and none with ``apb_pslverr``, and prints which outcome came. In
+the ``force`` run on the patched RTL, the writes set up at most 84.2 ns after the release ended
+with ``apb_pslverr`` and those set up 88.0 ns or more after it completed normally, six of each.
+
+Three faults were applied by hand to a copy of the patched APB bridge to see these checks fail.
+A kept write that is completed after the APB reset without being performed gives 43 errors, a
+write refused with ``apb_pslverr`` that still raises its request gives 12, and a write that
+completes normally in the first cycles after the core reset without being performed gives 6.
+Every error comes from the new cases, and the rest of the run passes.
