@@ -93,7 +93,7 @@ eco-views: $(ECO_FLOW)/$(TOP).gds $(ECO_FINISH)
 ECO_CHECK = $(MAKE) --no-print-directory -o $(ECO_FINISH) FLOW_OUT=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS) \
 	DESIGN_JSON=$(ECO_BUILD)/design.json ROUTED_CHAINS=$(FLOW_OUT)/10_cts_scan_chains.txt
 
-eco-check-views: eco-views
+eco-check-views:
 	$(ECO_CHECK) check-views
 
 eco-check-cells: $(ECO_FINISH)

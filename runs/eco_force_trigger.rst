@@ -77,55 +77,119 @@ Steps and failed attempts
        dropped it there and keep it only for the ``trig_out`` registers. The run also ended on
        a quoting error in its last line.
    * - 6
-     - Routed and sized in 1,085 s, setup back at +0.768 ns. The views' LEF differed from release
-       1.2's in two antenna figures of ``scan_in[7]``.
+     - Routed and sized in one session in 1,085 s, setup back at +0.768 ns. The views' LEF
+       differed from release 1.2's in two antenna figures of ``scan_in[7]``.
      - The script extracted and then went on to size in the same session, and the extraction
        rewrites every wire and drops the router's patches, here a met3 patch on
        ``scan_in[7]``. The base flow avoids this by saving each stage before it extracts and
        starting the next stage from the saved database. The ECO was split the same way into
        its three scripts.
    * - 7
-     - Patch and routing 777 s, sizing 403 s, fill 109 s. The LEF and pin order equal release
-       1.2's apart from the header line.
-     - The layout of release 1.3 (commit 7726ba4).
+     - Commit 7726ba4. Patch and routing 777 s, sizing 403 s, fill 109 s. LEF and pin order
+       equal to release 1.2's apart from the header line. The sign-off failed three checks:
+       ``electrical`` (18 pins over the SDC's 0.75 ns slew limit at ss_100C_1v60, worst
+       ``force_trigger_output_1/A2`` at 0.847 ns), ``frozen`` (``frozen.except names that
+       match no change: FILLER_*``) and ``record`` (no row yet). Power was 119.772 mW, cell
+       area 577,604 um2, 295 nets rerouted, and every other group passed.
+     - The patch had hung its new loads on old nets, the nearest copies of ``reg_wdata``, and
+       held every old net with ``set_dont_touch``, so the repair could not buffer them. The
+       sizing step buffered the two ``buf_8`` drivers on the flow's extraction, which the
+       sign-off's extraction still put over the limit. Each old signal now reaches its new
+       loads through a ``buf_4`` of its own beside the driver of its nearest copy, so the old
+       nets gain a short stub and the new wiring is on new nets that the repair may buffer.
+       The sign-off counts no start cell as changed when the fill is put back, so the
+       exception was dropped.
+   * - 8
+     - Commit c473eb9. Patch and routing 726 s, sizing 47 s (nothing overloaded), fill 113 s.
+     - The layout of release 1.3.
 
-Run 7 in figures
+Run 8 in figures
 ----------------
 
-The patch step removed 318,872 fill cells, added the 81 cells of the patch, and its repair on
-placement estimates, with every release 1.2 cell and net held by ``set_dont_touch``, resized 5
-new cells and put 6 buffers on 3 new nets. Legalization moved the new cells by 7.8 um at most.
-The router changed 174 nets and ended with no violation, and one antenna round put in 48 diodes.
-On the extracted wires, the sizing step found three drivers over their limits: two ``buf_8`` of
-the ``reg_wdata`` bus, on which the patch had hung new loads, each got a ``buf_8`` at its output,
-and the ``global_select`` register went from ``sdfxtp_2`` to ``sdfxtp_4`` in its own place.
-These routed with 9 changed nets. The fill step put back 318,811 fill cells.
+The patch step removed 318,872 fill cells and added the 81 cells of the patch and 26 branch
+buffers. Its repair on placement estimates, with every release 1.2 cell and net held by
+``set_dont_touch``, resized 8 new cells and put 6 buffers on 3 new nets. Legalization moved the
+new cells by 7.8 um at most. The router changed 200 nets and ended with no violation, and one
+antenna round put in 76 diodes, after which the router again ended with none. On the extracted
+wires no driver was over its limit, so the sizing step changed nothing. The fill step put back
+318,791 fill cells.
 
-The timing that the flow reads on its own extraction is that of release 1.2 at every corner:
+The timing that the flow reads on its own extraction is that of release 1.2:
 
 .. list-table::
    :header-rows: 1
 
    * - Flow figure
      - Release 1.2 (13_finish)
-     - After the patch and routing
-     - After sizing and fill
+     - Release 1.3 (force_trigger)
    * - Setup WNS, ss_100C_1v60
      - +0.768 ns
-     - +0.768 ns
-     - +0.768 ns
+     - +0.767 ns
    * - Hold WNS, ss_100C_1v60 and ff_n40C_1v95
-     - +0.202 and +0.056 ns
      - +0.202 and +0.056 ns
      - +0.202 and +0.056 ns
    * - Cells without taps and fill
      - 47,586
-     - 47,720
-     - 47,723
+     - 47,775
    * - Cell area without taps and fill
      - 576,829 um2
-     - 577,571 um2
-     - 577,604 um2
+     - 577,848 um2
+
+Sign-off
+--------
+
+``make eco-signoff-run SIGNOFF_FLAGS=--record`` on the development build (a copy of the clean
+release 1.2 build, with the ECO of commit c473eb9 and the views of the commit after it) ended in
+``SIGNOFF PASS trigger_engine_force: 32 passed; not applicable: levels, record`` after 2,641 s
+with 8 jobs. ``record`` wrote the ECO's 17 figures to ``runs/signoff.csv``. ``frozen`` passed
+with ports, pins, pin order, outline, clock tree and placement kept, and no exception. ``equiv``
+compared the ECO'd netlist with the patched RTL's synthesis, ``rtl`` with the patched RTL, and
+the bench, gate-level runs, coverage, mutants and the planted fault ran on the patched RTL with
+the patched bench. The release 1.2 figures are those of its release build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup, ``func``, ss / tt / ff
+     - +0.574 / +3.570 / +4.263 ns
+     - +0.573 / +3.568 / +4.261 ns
+   * - Setup, ``shift``, ss / tt / ff
+     - +0.330 / +1.345 / +1.769 ns
+     - +0.330 / +1.345 / +1.769 ns
+   * - Hold, ``func`` and ``shift``, ss / tt / ff
+     - +0.202 / +0.088 / +0.056 ns
+     - +0.202 / +0.088 / +0.056 ns
+   * - Power on the workload (estimate), goal 120 mW
+     - 119.770 mW
+     - 119.778 mW
+   * - Cell area, goal 590,000 um2
+     - 576,829 um2
+     - 577,848 um2
+   * - Cells added, removed, resized, moved
+     -
+     - 113, 0, 0, 0
+   * - Nets rerouted, goal at most 500
+     -
+     - 307
+   * - Port register skew, clock slew at tt, IR drop
+     - 0.442 ns, 142.7 ps, 0.057%
+     - 0.441 ns, 142.6 ps, 0.057%
+   * - Wire length
+     - 3,363,991 um
+     - 3,379,046 um
+   * - Time to the finished database
+     - 7,653 s (synthesis to GDS)
+     - 886 s (ECO), with 46 s for the GDS
+
+The project's own checks on the ECO'd layout passed on the same build: the views check (121
+checks), the approved cell list (411,542 instances, none outside the list), the floorplan and
+scan targets, the scan shift of all 8 chains (9,628 flops), the clock report of both modes at
+both corners, and the four-state reset simulation and the inside testbench (14 runs) on the
+patched RTL. The clock report differs from release 1.2's by at most 2 ps in each mean and bound
+(for example the ``fifo_read`` port registers' spread at ss_100C_1v60, 0.666 to 0.664 ns).
 
 Views
 -----
@@ -148,3 +212,13 @@ The LEF and the pin order equal those of release 1.2 apart from their header lin
 The timing models differ in about 1,570 lines each, by fractions of a picosecond (for example
 3.23838 to 3.23864 ns), because the new wires beside the clock nets change their coupling, and
 in the area figure.
+
+Not run
+-------
+
+The uninterrupted ``make signoff`` of both layouts from an empty build, and the release run, were
+not run for this record. Power and IR drop rest on the SRAMs' typical-only views and are
+estimates. The three faults that the force run's cases were tried against by hand are not
+``[[fault]]`` entries of the configuration. The force run prints the ``apb_pslverr`` outcome of a
+write whose core reset falls after edge w without checking it, since the specification allows
+both outcomes.
