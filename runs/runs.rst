@@ -384,6 +384,48 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - not run
      - 576,819 (cells)
      - hold_cell_fifo_rd_en.rst
+   * - forced trigger ECO, run 5: reset term on the FIFO's forced write
+     - before 53a6bef
+     - ECO to the filled database, the flow's figures only
+     - +0.462 (flow, ``func``)
+     - 0.000
+     - +0.056 (ff)
+     - not read
+     - 0 (router)
+     - 577,638 (cells)
+     - eco_force_trigger.rst
+   * - forced trigger ECO, run 6: sizing in the session that extracted
+     - 53a6bef
+     - ECO to the filled database and views; the LEF lost a met3 patch of ``scan_in[7]``
+     - +0.768 (flow, ``func``)
+     - 0.000
+     - +0.056 (ff)
+     - not read
+     - 0 (router)
+     - 577,604 (cells)
+     - eco_force_trigger.rst
+   * - forced trigger ECO, run 7: three sessions
+     - 7726ba4
+     - sign-off of the ECO, every group (FAIL: ``electrical`` 18 pins over 0.75 ns of slew,
+       ``frozen`` an unmatched exception, ``record`` no row)
+     - +0.330
+     - 0.000
+     - +0.056 (ff)
+     - not read
+     - 0
+     - 577,604 (cells)
+     - eco_force_trigger.rst
+   * - forced trigger ECO, run 8: new loads behind buffers of their own
+     - c473eb9
+     - sign-off of the ECO, every group with ``--record`` (SIGNOFF PASS, 32 passed, 307 nets
+       rerouted); the project's checks pass on its layout
+     - +0.330
+     - 0.000
+     - +0.056 (ff)
+     - not read
+     - 0
+     - 577,848 (cells)
+     - eco_force_trigger.rst
 
 Sign-off verdicts
 -----------------

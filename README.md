@@ -15,7 +15,10 @@ The design is **signed off and released as 1.2**. The uninterrupted `make signof
 trigger_engine: 32 passed; not applicable: frozen, levels` with the project's seven checks
 passing, and the release run on that build gave the same verdict with nothing in
 `signoff/pending` (run record [Release 1.2](runs/release_1_2.rst)). The table gives each target
-against that build. Figures that rest on the SRAMs' typical-only views are estimates.
+against that build. Figures that rest on the SRAMs' typical-only views are estimates. Release
+1.3, the forced trigger as a functional ECO on the 1.2 layout, is built and passes its own
+sign-off on the development build, but its uninterrupted `make signoff` and release run have not
+been done, so it is **not yet released** (section Release 1.3 below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,16 +56,18 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command that CI calls: 17 checks, from the model tests through the flow to placement and the early sign-off, ending with a line of counts |
+| `make check` | the test command that CI calls: 19 checks, from the model tests (of both releases) through the flow to placement and the early sign-off, ending with a line of counts |
 | `make place` | synthesis, floorplan, macros, pins, taps, grid, scan insertion and placement |
 | `make flow` (or `make gds`) | every stage to the GDS: clock trees, routing, the timing ECO, driver sizing after it, fill |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, four timing models, netlist, SPEF, SDC, pin order |
-| `make signoff` | `make gds` and `make views`, then `signoff run signoff/trigger_engine.toml` with every group and the project's own checks; ends with a line of counts |
+| `make signoff` | both layouts and their views, then the sign-off command on each with every group, and the project's own checks on each; ends with a line of counts |
 | `make signoff-run SIGNOFF_FLAGS=--record` | the sign-off command alone, renewing `runs/signoff.csv` |
 | `make check-views` | the hand-off views against each other, the RTL top and the routed layout |
 | `make clock-report` | clock latency, port register skew and interface slack of the finished layout |
 | `make inside-bench` | the bench's runs with SRAM collision monitors on all seven macros, plus counter wrap and count runs |
 | `make valid-term-proof` | SBY proof that the counter pulses' valid term is redundant while `scan_mode` is 0 |
+| `make eco-flow` | release 1.3: the forced trigger ECO on the finished 1.2 database, in `build/force_trigger/` |
+| `make eco-views`, `make eco-signoff-run` | release 1.3: its views, and the sign-off command on it with `signoff/trigger_engine_force.toml` |
 | `make picture` | the layout picture above, from the GDS |
 | `make model` | the protocol models (Debian package `rumur`, outside CI) |
 
@@ -80,48 +85,85 @@ the SDC in `constraints/`, the flow in `flow/`, scripts in `scripts/` and views 
 | 1.0 | 2e4ff87 | c061ea4 | [Release 1.0](runs/release_1_0.rst) |
 | 1.1 | b392e9f | c061ea4 | [Release 1.1](runs/release_1_1.rst) |
 | 1.2 | 89193b7 | 4c196b6 | [Release 1.2](runs/release_1_2.rst) |
+| 1.3 | not yet released | 1.2's, and the ECO of c473eb9 | [Forced trigger ECO](runs/eco_force_trigger.rst) |
 
 Release 1.2 recovers power and cell area with the outline, pins, interface, clocks, modes and
 targets unchanged. Its record gives the changes, the goals and the figures against release 1.1.
 The RTL is frozen at commit ff66263, and the SRAM port clock gates of release 1.2 are its one
 change since (plan, section RTL freeze).
 
+## Release 1.3
+
+Release 1.3 adds a forced trigger, so that software can stop a capture on demand and still find
+the stop in the summary FIFO. Each bit of `FORCE_TRIGGER` (0x044) written as 1 pulses
+`trig_out[n]` once, in the cycle that begins at the edge where the core domain performs the
+write, whatever the sequencer and prescalers hold. A cycle with forced pulses alone pushes a
+record with the forced bits as its mask and bits 59:0 at 0, and `IDENTIFICATION` reads revision
+0x02 ([interface specification](doc/interface.rst)). It is a functional ECO on the signed-off 1.2
+layout: `rtl/`, the constraints and the flow stay as they are, the RTL, model and testbench
+changes are patches in `eco/force_trigger/`, and three scripts there edit the finished 1.2
+database with no new flop, no moved or removed cell and the clock tree untouched. Its views are in
+`views/force_trigger/`, and its LEF and pin order equal 1.2's but for their header line.
+
+On the development build, `signoff run signoff/trigger_engine_force.toml` ended in `SIGNOFF PASS
+trigger_engine_force: 32 passed; not applicable: levels, record` with `--record`, and the
+project's checks passed on the ECO'd layout. Figures are from that run and, for 1.2, from its
+release build; power is an estimate.
+
+| Figure | Limit or goal | 1.2 | 1.3 |
+|---|---|---|---|
+| Setup, `func`, ss / tt / ff | 0 or more | +0.574 / +3.570 / +4.263 ns | +0.573 / +3.568 / +4.261 ns |
+| Setup, `shift`, ss / tt / ff | 0 or more | +0.330 / +1.345 / +1.769 ns | the same |
+| Hold, both modes, ss / tt / ff | 0 or more | +0.202 / +0.088 / +0.056 ns | the same to 1 ps |
+| Port skew, clock slew at tt, IR drop | 0.5 ns, 150 ps, 3% | 0.442 ns, 142.7 ps, 0.057% | 0.441 ns, 142.6 ps, 0.057% |
+| Power on the workload | at most 120 mW | 119.770 mW | 119.778 mW |
+| Cell area | at most 590,000 um2 | 576,829 um2 | 577,848 um2 |
+| Cells added, removed, resized, moved | | | 113, 0, 0, 0 |
+| Nets rerouted | at most 500 | | 307 |
+| DRC, LVS, antennas, approved list | clean | clean | clean |
+| Time to the finished database | | 7,653 s, synthesis to GDS | 886 s for the ECO |
+
 ## What is closed and what is open
 
 Closed: the specification and design reviews, the protocol and reference models, every unit at
 full size, both testbenches, the cell list, the constraints, the flow to the GDS with its ECO, the
-views and their check, the integration notes and the planted faults. CI (`make check`) passed all
-17 checks in 18 minutes on a clean clone of commit a55e154, run by `.ci/run` with an empty home
-folder. Every sign-off run and its verdict is in the run table ([Runs](runs/runs.rst)).
+views and their check, the integration notes, the planted faults, and release 1.3's patches,
+model tests, `force` bench run, ECO scripts, views and sign-off configuration. CI (`make check`)
+passed all 19 checks in 23 minutes on a clean clone of commit 656eb29, run by `.ci/run` with an
+empty home folder. Every sign-off run and its verdict is in the run table ([Runs](runs/runs.rst)).
 
 Open and weak points, detailed in the plan, integration notes, design review and run records:
 
-- The power goal of release 1.2 is met with 0.2 mW to spare, and that figure is an estimate.
+- Release 1.3 has no uninterrupted `make signoff` of both layouts from an empty build and no
+  release run yet.
+- The sign-off allows twelve bench runs, so the ECO's bench runs `table` and `fifo` one after the
+  other in one run. The `force` run prints, without checking, whether a write whose core reset
+  falls after its edge w ends with `apb_pslverr`, since the specification allows both.
+- The power goal is met with 0.2 mW to spare in both releases, and that figure is an estimate.
 - The tag table's write ports stay free-running (6.4 mW of the views' clock energy), because the
   locked inside testbench counts their clock's edges (design review SG-1).
-- Nothing tests the edge that each SRAM gate passes after an access to close the macro's row
-  (design review SG-2).
-- The SRAM clock pins' 0.5 ns bound against the register mean is the plan's, not a sign-off check.
-- Clock latency grew from 3.75 to 4.24 ns and port skew from 0.40 to 0.44 ns of 0.5 at ss_100C_1v60.
+- The clock tree stage put a 1.13 ns hold cell on `fifo_rd_en` for a hold miss on placement
+  estimates that the sign-off corners do not have. Taking it out would give 0.495 ns of `func`
+  setup at ss, which is left for a later base release ([run record](runs/hold_cell_fifo_rd_en.rst)).
 - The FIFO read-port clock gates capture `fifo_rd_en` 0.67 ns before the register mean, which the
   sign-off's port skew, taken over registers only, does not count.
 - The ECO's repair sees no parasitics on the nets that it creates (EST-0027), and the sizing stage
   after it cannot add a buffer along a wire.
+- The SRAM clock pins' 0.5 ns bound against the register mean is the plan's, not a sign-off check.
+  Clock latency grew from 3.75 to 4.24 ns and port skew to 0.44 ns of 0.5 in release 1.2.
 - The timing models follow neither the input slew nor the clock slew. Whether OpenROAD's antenna
-  checker adds a pin's partial metal areas to the chip's was not tested. Whether a placer uses the
-  OVERLAP shape to put cells in the notch was not tried. The view check does not read the GDS.
+  checker adds a pin's partial metal areas to the chip's was not tested, nor whether a placer uses
+  the OVERLAP shape to put cells in the notch. The view check does not read the GDS.
 - Setup slack in `shift` is the smallest (+0.330 ns, `apb_rst_n` through the reset bypass to
-  `apb_pready`), and the pin order that raised it spread the `apb_clk` tree, so it was not kept.
-- Detailed routing with its antenna rounds is now the longest stage (50 against 25 minutes in
-  release 1.1), and the time of each pass was not measured.
+  `apb_pready`).
+- Detailed routing with its antenna rounds is the longest stage (50 minutes).
 - The outline is fixed at 1,882.24 um of height, two rows short of 45% for the final netlist.
 - The sign-off's DRC does not check density, and the SRAM insides are black boxes to DRC and LVS.
-- Mutant draws other than the release's leave survivors: an equivalent one (draw 9, proved), one
-  that needs 2^20 events (draws 2 and 3), and three within the bar (draw 4).
+- Mutant draws other than the release's leave survivors (plan, section Checks).
 - A `LEVEL_n_WINDOW` write while a level waits for B applies from its next A, and the bench writes
   only the current level's register, never within a few cycles of an A.
-- The kit's SRAM model warns at every defined same-edge access on the tag macros, with no switch
-  to silence it (design review R4-2).
 - The scan bypass of the reset synchronizers is exercised only by the scan shift simulation.
+- The kit's SRAM model warns at every defined same-edge access on the tag macros (design review
+  R4-2).
 - Figures in the integration notes that name no run, such as pin positions and chain lengths,
   were read from the sixth sign-off's layout (01e8ce8).
