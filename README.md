@@ -130,7 +130,7 @@ full size, both testbenches, the cell list, the constraints, the flow to the GDS
 views and their check, the integration notes, the planted faults, and release 1.3's patches,
 model tests, `force` bench run, ECO scripts, views and sign-off configuration. CI (`make check`)
 passed all 19 checks in 24 minutes on a clean clone of commit b415225, run by `.ci/run` with an
-empty home folder. The two checks of release 1.3 took 34 s of that, and the test of the inside
+empty home folder. The two checks of release 1.3 took 28 s of that, and the test of the inside
 testbench's planted faults, which now includes the SRAM gate edges, 170 s. Every sign-off run and its verdict is in the run table ([Runs](runs/runs.rst)).
 
 Open and weak points, detailed in the plan, integration notes, design review and run records:
