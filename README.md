@@ -64,7 +64,7 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 | `make signoff-run SIGNOFF_FLAGS=--record` | the sign-off command alone, renewing `runs/signoff.csv` |
 | `make check-views` | the hand-off views against each other, the RTL top and the routed layout |
 | `make clock-report` | clock latency, port register skew and interface slack of the finished layout |
-| `make inside-bench` | the bench's runs with SRAM collision monitors on all seven macros, plus counter wrap and count runs |
+| `make inside-bench` | the bench's runs with SRAM collision monitors on all seven macros and a check that each SRAM clock gate passes the access edge and the edge after, plus counter wrap and count runs |
 | `make valid-term-proof` | SBY proof that the counter pulses' valid term is redundant while `scan_mode` is 0 |
 | `make eco-flow` | release 1.3: the forced trigger ECO on the finished 1.2 database, in `build/force_trigger/` |
 | `make eco-views`, `make eco-signoff-run` | release 1.3: its views, and the sign-off command on it with `signoff/trigger_engine_force.toml` |
