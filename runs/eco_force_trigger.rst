@@ -213,6 +213,10 @@ The timing models differ in about 1,570 lines each, by fractions of a picosecond
 3.23838 to 3.23864 ns), because the new wires beside the clock nets change their coupling, and
 in the area figure.
 
+In a fresh clone of commit e7470e3 with a copy of the clean release 1.2 build, ``make
+eco-views`` rebuilt the ECO in 836 s (713 s, 36 s and 87 s for its three steps), and its DEF and
+netlist were byte for byte those of the development build.
+
 Not run
 -------
 
