@@ -215,7 +215,11 @@ in the area figure.
 
 In a fresh clone of commit e7470e3 with a copy of the clean release 1.2 build, ``make
 eco-views`` rebuilt the ECO in 836 s (713 s, 36 s and 87 s for its three steps), and its DEF and
-netlist were byte for byte those of the development build.
+netlist were byte for byte those of the development build. In that clone, with the locked limits
+beside it, ``make eco-signoff-run`` then ended in ``SIGNOFF PASS trigger_engine_force: 33
+passed; not applicable: levels``, with ``lock`` and ``record`` (19 of 19 figures as recorded)
+judged, and the eight project checks of the ECO'd layout in ``make signoff`` passed. The base
+layout was not rebuilt in that clone.
 
 Not run
 -------

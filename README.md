@@ -106,9 +106,11 @@ database with no new flop, no moved or removed cell and the clock tree untouched
 `views/force_trigger/`, and its LEF and pin order equal 1.2's but for their header line.
 
 On the development build, `signoff run signoff/trigger_engine_force.toml` ended in `SIGNOFF PASS
-trigger_engine_force: 32 passed; not applicable: levels, record` with `--record`, and the
-project's checks passed on the ECO'd layout. Figures are from that run and, for 1.2, from its
-release build; power is an estimate.
+trigger_engine_force: 32 passed; not applicable: levels, record` with `--record`. In a fresh
+clone of commit e7470e3 with a copy of the clean 1.2 build and the locked limits beside it, the
+ECO rebuilt byte for byte and its sign-off gave `SIGNOFF PASS trigger_engine_force: 33 passed;
+not applicable: levels`, with the project's eight checks of the ECO'd layout passing. Figures are
+from the development build's run and, for 1.2, from its release build; power is an estimate.
 
 | Figure | Limit or goal | 1.2 | 1.3 |
 |---|---|---|---|
