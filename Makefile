@@ -250,6 +250,7 @@ SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 SIM_OUT := $(BUILD)/vscripts
 
 .PHONY: scan-sim scan-sim-final test-scan-sim reset-x-sim test-reset-x-sim inside-bench test-inside-bench \
+	test-reset-reach \
 	valid-term-proof test-valid-term-proof
 
 scan-sim: $(SCAN_STAGE)
@@ -267,6 +268,11 @@ reset-x-sim:
 
 test-reset-x-sim:
 	$(PYTHON) tests/cases/test_reset_x_sim.py --design $(DESIGN_JSON) --out $(SIM_OUT)/test_reset_x
+
+# A reset must not reach an input of a flop that it does not reset. Release 1.2 has one such
+# input, the enable of the APB holding registers, and the test expects exactly those.
+test-reset-reach: $(FLOW_OUT)/1_synth.v
+	$(PYTHON) tests/cases/test_reset_reach.py $< --liberty $(KIT_DIR)/approved_ss_100C_1v60.lib
 
 # Testbench runs that reach inside the design: SRAM collision monitors, counters started near
 # their wrap and the edges of the SRAM clock gates

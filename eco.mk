@@ -10,7 +10,7 @@ ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null |
 
 .PHONY: eco-sources eco-synth eco-flow eco-gds eco-views eco-check-views eco-signoff-run eco-clock-report \
 	test-model-force signoff-ci-force eco-check-cells eco-check-floorplan eco-scan-sim eco-reset-x-sim \
-	eco-inside-bench
+	eco-inside-bench eco-test-inside-bench eco-reset-reach
 
 # Patched copy of the RTL, model and testbench, and its design description
 eco-sources: $(ECO_BUILD)/sources.done
@@ -112,7 +112,18 @@ eco-reset-x-sim: $(ECO_BUILD)/sources.done
 	$(PYTHON) scripts/reset_x_sim.py --design $(ECO_BUILD)/design.json --out $(ECO_BUILD)/vscripts/reset_x
 
 eco-inside-bench: $(ECO_BUILD)/sources.done
-	$(PYTHON) scripts/inside_bench.py --design $(ECO_BUILD)/design.json --out $(ECO_BUILD)/vscripts/inside_bench
+	$(PYTHON) scripts/inside_bench.py --design $(ECO_BUILD)/design.json --holding-loads \
+		--out $(ECO_BUILD)/vscripts/inside_bench
+
+# The inside testbench fails on the ECO's RTL with its holding register mend taken out
+eco-test-inside-bench: $(ECO_BUILD)/sources.done
+	$(PYTHON) tests/cases/test_inside_bench.py --design $(ECO_BUILD)/design.json --eco \
+		--out $(ECO_BUILD)/vscripts/test_inside_bench
+
+# No reset reaches an input of a flop that it does not reset, or of a macro, in the ECO'd netlist
+eco-reset-reach: $(ECO_FINISH)
+	$(PYTHON) scripts/reset_reach.py $(ECO_FINISH:.odb=.v) --liberty $(KIT_DIR)/approved_ss_100C_1v60.lib \
+		--reset apb_reset --reset core_reset
 
 # The sign-off command on the ECO'd layout, every mode and corner
 eco-signoff-run: $(ECO_FLOW)/$(TOP).gds $(ECO_FLOW)/1_synth.v

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Testbench runs with SRAM collision monitors, counter starts and SRAM gate edge checks, in Verilator"""
+"""Testbench runs with SRAM collision monitors, counter starts, SRAM gate edge checks and, on request, APB holding loads, in Verilator"""
 
 import argparse
 import json
@@ -16,6 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 TOP = "trigger_engine_inside_tb"
 INSIDE_BENCH = ROOT / "tb" / "trigger_engine_inside_tb.sv"
 GATE_EDGES = ROOT / "tb" / "sram_gate_edges.sv"
+HOLDING_LOADS = ROOT / "tb" / "apb_holding_loads.sv"
 
 # Runs that need the counter starts, beside every run of the sign-off bench
 COUNTER_RUNS = ["+test=wrap +seed=13", "+test=counts +seed=14"]
@@ -26,6 +27,11 @@ RUN_SECONDS = 40
 GATED_PORTS = ["sram_512x32 write", "sram_512x32 read", "sram_256x32 write", "sram_256x32 read"]
 IDLE_GATED_PORTS = {"+test=counts +seed=14": ["sram_256x32 write", "sram_256x32 read"]}
 GATE_SUMMARY = re.compile(r"(sram_\d+x32) write (\d+) ports (\d+) accesses read (\d+) ports (\d+) accesses")
+
+# With the holding register loads checked, every run starts transfers, and the APB reset run starts
+# some of them as the reset asserts
+HOLDING_SUMMARY = re.compile(r"INFO APB holding loads: (\d+) transfer starts, (\d+) with the APB reset asserted")
+RESET_START_RUNS = ["+test=reset_apb +seed=11"]
 
 # Cell models without delays, as the sign-off bench simulates them
 CELL_DEFINES = ["-DFUNCTIONAL", "-DUNIT_DELAY="]
@@ -53,10 +59,21 @@ def gate_accesses(lines):
     return accesses
 
 
+def holding_starts(lines):
+    """Return the transfer starts and those at an APB reset from the holding load summary, or None."""
+    found = [HOLDING_SUMMARY.match(line) for line in lines]
+    found = [match for match in found if match]
+    if len(found) != 1:
+        return None
+    return int(found[0].group(1)), int(found[0].group(2))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", type=Path, default=ROOT / "design.json")
     parser.add_argument("--out", type=Path, default=Path("build/vscripts/inside_bench"))
+    parser.add_argument("--holding-loads", action="store_true",
+                        help="also check that the APB holding registers load at every transfer start")
     args = parser.parse_args()
     started = time.time()
 
@@ -67,6 +84,8 @@ def main():
     bench = design["bench"]
     files = [Path(name) if Path(name).is_absolute() else ROOT / name for name in design["files"]]
     bench_files = [ROOT / name for name in bench["files"]] + [INSIDE_BENCH, GATE_EDGES]
+    if args.holding_loads:
+        bench_files.append(HOLDING_LOADS)
     for path in files + bench_files:
         if not path.is_file():
             return fail(f"missing {path}")
@@ -99,7 +118,7 @@ def main():
         run_command = [simulator, "+verilator+seed+1", *plusargs.split(), f"+period_ns={period}"]
         code, lines, seconds = sim_models.run(run_command, log, "    ",
                                               lambda line: line.startswith(("ERROR", "INFO wrap", "INFO counts",
-                                                                            "INFO SRAM")))
+                                                                            "INFO SRAM", "INFO APB holding")))
         verdicts = [line for line in lines if line.startswith("BENCH ")]
         errors = [line for line in lines if line.startswith("ERROR")]
         passed = code == 0 and verdicts == ["BENCH PASS"] and not errors and seconds <= RUN_SECONDS
@@ -115,6 +134,16 @@ def main():
                 if accesses.get(port, 0) == 0 and port not in IDLE_GATED_PORTS.get(plusargs, []):
                     print(f"inside_bench: {plusargs} checked no access of a gated {port} port", flush=True)
                     passed = False
+        # Fail a run that started no transfer, or an APB reset run that met no reset at a start edge
+        if args.holding_loads:
+            starts = holding_starts(lines)
+            if starts is None:
+                print(f"inside_bench: {plusargs} printed no holding load summary", flush=True)
+                passed = False
+            elif starts[0] == 0 or (plusargs in RESET_START_RUNS and starts[1] == 0):
+                print(f"inside_bench: {plusargs} checked {starts[0]} transfer starts, {starts[1]} at an APB reset",
+                      flush=True)
+                passed = False
         if seconds > RUN_SECONDS:
             print(f"inside_bench: {plusargs} took {seconds:.0f} s, over {RUN_SECONDS} s", flush=True)
         print(f"inside_bench: {plusargs} {'passed' if passed else 'failed'} in {seconds:.1f} s, log {log}",

@@ -22,6 +22,8 @@ CI_CHECKS = [
     ("valid term proof fails with scan_mode free", ["make", "test-valid-term-proof"]),
     ("flow stops on a bad constraint, macro or supply", ["make", "test-flow-checks"]),
     ("flow through placement", ["make", "place"]),
+    ("reset reach check finds the APB holding registers' enable in the release 1.2 netlist",
+     ["make", "test-reset-reach"]),
     ("sign-off bench and placement on the placed layout", ["make", "signoff-placed"]),
     ("approved cells in the placed design", ["make", "check-cells"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
@@ -49,8 +51,12 @@ SIGNOFF_CHECKS = [
     ("forced trigger ECO: floorplan targets on the routed layout", ["make", "eco-check-floorplan"]),
     ("forced trigger ECO: scan shift through every chain of the routed netlist", ["make", "eco-scan-sim"]),
     ("forced trigger ECO: four-state reset simulation of the patched RTL", ["make", "eco-reset-x-sim"]),
-    ("forced trigger ECO: testbench runs with SRAM monitors, counter wraps and SRAM gate edges on the patched RTL",
-     ["make", "eco-inside-bench"]),
+    ("forced trigger ECO: testbench runs with SRAM monitors, counter wraps, SRAM gate edges and APB holding loads "
+     "on the patched RTL", ["make", "eco-inside-bench"]),
+    ("forced trigger ECO: inside testbench rejects holding registers loaded only outside the APB reset",
+     ["make", "eco-test-inside-bench"]),
+    ("forced trigger ECO: no reset reaches an input of storage that it does not reset, in the routed netlist",
+     ["make", "eco-reset-reach"]),
 ]
 
 CHECK_SETS = {"ci": CI_CHECKS, "signoff": SIGNOFF_CHECKS}

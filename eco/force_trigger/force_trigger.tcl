@@ -290,6 +290,79 @@ insert_before [[register "u_config_registers.global_rdata\[0\]"] findITerm D] an
 insert_before [[register "u_config_registers.global_rdata\[1\]"] findITerm D] or2_1 force_trigger_revision_1 A X \
     [list B $identification_read]
 
+# Load the APB holding registers at every transfer start. Synthesis made their enable a nand2 of
+# the accept term and a nor3 of apb_reset and the two synchronizer outputs, which the request
+# flop also reads. The nand2 gets a nor2 of the two synchronizer outputs in place of the nor3.
+proc driver_behind_buffers {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "eco: net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {![string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set holding [list u_apb_bridge.hold_write]
+foreach bit {0 1 2 3 4 5 6 7 8 9} {
+    lappend holding "u_apb_bridge.hold_address\[$bit\]"
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+    lappend holding "u_apb_bridge.hold_wdata\[$bit\]"
+}
+set enable_gates {}
+foreach name $holding {
+    set mux [driver_behind_buffers [[[register $name] findITerm D] getNet]]
+    if {![string match sky130_fd_sc_hd__mux2_* [[$mux getMaster] getName]]} {
+        error "eco: $name is loaded through a [[$mux getMaster] getName], a mux2 expected"
+    }
+    lappend enable_gates [[driver_behind_buffers [[$mux findITerm S] getNet]] getName]
+}
+set enable_gates [lsort -unique $enable_gates]
+if {[llength $enable_gates] != 1} {
+    error "eco: the [llength $holding] holding registers have [llength $enable_gates] enable gates, one expected"
+}
+set enable_gate [$block findInst [lindex $enable_gates 0]]
+if {![string match sky130_fd_sc_hd__nand2_* [[$enable_gate getMaster] getName]]} {
+    error "eco: the holding enable gate [$enable_gate getName] is a [[$enable_gate getMaster] getName], a nand2 expected"
+}
+
+# Find the nand2 input that the reset reaches and the two synchronizer outputs beside it
+set reset_copies [lmap net [buffer_copies [named_net apb_reset]] {$net getName}]
+set reset_pin {}
+foreach pin {A B} {
+    set gate [driver_behind_buffers [[$enable_gate findITerm $pin] getNet]]
+    if {![string match sky130_fd_sc_hd__nor3_* [[$gate getMaster] getName]]} continue
+    set others {}
+    set reset_inputs 0
+    foreach input {A B C} {
+        set net [[$gate findITerm $input] getNet]
+        if {[lsearch -exact $reset_copies [$net getName]] >= 0} {
+            incr reset_inputs
+        } else {
+            lappend others $net
+        }
+    }
+    if {$reset_inputs == 1} {
+        set reset_pin $pin
+        set synchronized $others
+    }
+}
+if {$reset_pin eq ""} {
+    error "eco: no input of [$enable_gate getName] comes from a nor3 that reads apb_reset"
+}
+puts "eco: holding enable [$enable_gate getName] pin $reset_pin reads the reset through a nor3"
+
+set enable_iterm [$enable_gate findITerm $reset_pin]
+set synchronized_idle [add_cell nor2_1 force_trigger_holding_idle [pin_centre [list $enable_iterm]] Y [list \
+    A [lindex $synchronized 0] B [lindex $synchronized 1]]]
+$enable_iterm disconnect
+$enable_iterm connect $synchronized_idle
+
 set added [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] force_trigger_*]]
 puts "eco: $added cells added by the patch"
 

@@ -1,3 +1,24 @@
+diff -ruN a/rtl/apb_bridge.sv b/rtl/apb_bridge.sv
+--- a/rtl/apb_bridge.sv
++++ b/rtl/apb_bridge.sv
+@@ -99,11 +99,14 @@
+     end
+   end
+ 
+-  // Load the holding registers for a new transfer only
++  // Load the holding registers at every transfer start
+   // They have no reset, so that an APB reset cannot change what the core
+-  // side may still be sampling.
++  // side may still be sampling. The enable leaves the reset out, because an
++  // asynchronously asserted reset near the edge could load some bits and
++  // not others while request still rises. At a start edge the core samples
++  // nothing, so loading them then is safe even as the reset asserts.
+   always_ff @(posedge apb_clk) begin
+-    if (start_transfer && !apb_reset) begin
++    if (start_transfer) begin
+       hold_address <= apb_paddr[11:2];
+       hold_write   <= apb_pwrite;
+       hold_wdata   <= apb_pwdata;
 diff -ruN a/rtl/config_registers.sv b/rtl/config_registers.sv
 --- a/rtl/config_registers.sv
 +++ b/rtl/config_registers.sv

@@ -26,13 +26,23 @@ FAULTS = [
      ["+test=fifo +seed=6 checked no access of a gated sram_256x32 read port"]),
 ]
 
+# Faults of the forced trigger ECO's RTL, run with the holding load checks
+ECO_FAULTS = [
+    ("apb_hold_enable_reset.patch", "+test=reset_apb +seed=11",
+     ["APB holding registers kept address", "as the APB reset asserted"]),
+]
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", type=Path, default=ROOT / "design.json")
     parser.add_argument("--out", type=Path, default=Path("build/vscripts/test_inside_bench"))
+    parser.add_argument("--eco", action="store_true", help="run the ECO's faults on its patched RTL")
     args = parser.parse_args()
     design = json.loads(args.design.read_text())
+    rtl = (ROOT / design["files"][0]).parent
+    faults = ECO_FAULTS if args.eco else FAULTS
+    extra = ["--holding-loads"] if args.eco else []
     passed = 0
     failed = 0
 
@@ -42,24 +52,24 @@ def main():
         passed += ok
         failed += not ok
 
-    for patch_name, run, messages in FAULTS:
+    for patch_name, run, messages in faults:
         # Patch a copy of the RTL
         case = args.out / Path(patch_name).stem
         shutil.rmtree(case, ignore_errors=True)
-        shutil.copytree(ROOT / "rtl", case / "rtl")
+        shutil.copytree(rtl, case / "rtl")
         applied = subprocess.run(["patch", "-p1", "-d", str(case), "-i", str(HERE / patch_name)],
                                  capture_output=True, text=True)
         if applied.returncode != 0:
             verdict(False, f"{patch_name} applies: {applied.stdout.strip()} {applied.stderr.strip()}")
             continue
-        changed = dict(design, files=[str((case / name).resolve()) if name.startswith("rtl/") else name
-                                      for name in design["files"]])
+        changed = dict(design, files=[str((case / "rtl" / Path(name).name).resolve())
+                                      if (ROOT / name).parent == rtl else name for name in design["files"]])
         (case / "design.json").write_text(json.dumps(changed, indent=2))
 
         # Run every test on it
         print(f"test_inside_bench: {patch_name}", flush=True)
         result = subprocess.run([sys.executable, str(SCRIPT), "--design", str(case / "design.json"),
-                                 "--out", str(case / "sim")], capture_output=True, text=True)
+                                 "--out", str(case / "sim"), *extra], capture_output=True, text=True)
         (case / "run.log").write_text(result.stdout + result.stderr)
         print("\n".join("    " + line for line in result.stdout.splitlines()
                         if " passed in " in line or " failed in " in line or line.startswith(("FAIL", "PASS"))),
