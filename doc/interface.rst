@@ -113,7 +113,8 @@ domain through a request and acknowledge handshake.
 
 Each reset is active low, asserts asynchronously and is released inside the block by a
 two-flop synchronizer in its own clock domain. Both clocks must run while either reset is
-asserted. The minimum lengths are:
+asserted. ``apb_clk`` can stop outside reset while no transfer is in progress. The core domain
+does not depend on it. The minimum lengths are:
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +136,8 @@ The derivation of both lengths is in the plan, section Reset.
 **Core reset alone.** Every core flop is cleared, the configuration registers included.
 ``trig_out`` is low and ``fifo_empty`` is high from the first ``core_clk`` edge of the reset
 until the FIFO receives a new record. Records held in the FIFO are lost. Headers are not
-accepted. A transfer whose setup phase is sampled from 4 ``apb_clk`` cycles after
-``core_rst_n`` falls until 2 cycles after it rises completes with ``apb_pslverr`` high,
+accepted. A transfer whose setup phase is sampled from the fall of ``core_rst_n`` until 2
+cycles after it rises completes with ``apb_pslverr`` high,
 ``apb_prdata`` 0 and no effect. A transfer in progress when ``core_rst_n`` falls completes
 the same way, or normally if the core domain had already performed it (a write is then
 cleared by the reset, and a read returns the value from before it). No transfer begun before
@@ -144,14 +145,22 @@ a core reset is performed after it. From 5 ``apb_clk`` cycles after ``core_rst_n
 transfers complete normally. When both resets are released together, a transfer set up in
 the first two ``apb_clk`` cycles after the release waits until the APB side's synchronizers
 hold sampled values, and then either completes normally or with ``apb_pslverr``, depending on
-the phase of the two clocks. After the release, the clear walk runs (below).
+the phase of the two clocks. If the APB reset is asserted during a core reset, a transfer set
+up before 5 ``apb_clk`` cycles after ``core_rst_n`` rises completes either normally or with
+``apb_pslverr``. After the release, the clear walk runs (below).
 
 **APB reset alone.** The APB slave returns to idle and ``apb_pready`` stays low while the
 reset is asserted. A transfer in progress is abandoned. If the core side had already taken
 its request, the access is still performed in the core domain, so an abandoned write may
-take effect. A transfer whose setup phase was sampled at the last edge before the reset is
-performed with its own address and data, whatever the master drives during the reset. A
-transfer that the master keeps across the reset is performed as a new transfer after it.
+take effect. A transfer that the slave has taken before the reset (at its setup phase when the
+slave is idle, else once the previous handshake has closed) is performed with its own address
+and data, whatever the master drives during the reset. A transfer not yet taken is not
+performed, unless the master keeps it across the reset. A reset that asserts at the edge that
+takes a transfer leaves it performed with its own address and data or not performed. In
+release 1.2 such a reset can instead perform a write whose address and data mix those of the
+transfer with those of the previous one. A transfer that the master keeps across the reset is
+performed as a new transfer after it, as one whose setup phase is sampled at the first
+``apb_clk`` edge after the release.
 ``apb_pslverr`` and ``apb_prdata`` read 0 from the first ``apb_clk`` edge of the reset. The
 core domain and its traffic are not disturbed.
 
@@ -285,8 +294,8 @@ With any other status, neither check is made.
 
 **Requester mismatch.** A header whose requester ID matches neither configured ID is judged
 by the conditions with its flag set, and with the kind and fields of its header. It never
-reads or writes the table or the shadow and is never paired, so it cannot disturb a live
-entry.
+reads or writes the table or the shadow, is never paired and is not flagged unexpected, so
+it cannot disturb a live entry.
 
 **Back-to-back headers on one entry.** Every header sees the effect of every earlier header,
 at any distance, including 1 (split completions of one read back to back). The result of a
@@ -415,7 +424,8 @@ condition in ``LEVEL_n_MASK_A`` and B any in ``LEVEL_n_MASK_B``.
   while the level waits for B, the level goes on waiting for B with no window. If it is then
   written with a nonzero value while the level still waits, the window counts on from the
   latest A, so a window that has already run out expires in the first cycle with neither A
-  nor B.
+  nor B. If ``MASK_A`` is written nonzero for a level entered with ``MASK_A`` 0, a level
+  that has seen no A then waits for A.
 - An open window keeps the length that ``LEVEL_n_WINDOW`` held at its latest A. A value that
   you write while the window is open applies from the next A of level n, which renews the
   window or opens a later one. So a window opened with a length of 0 does not expire until an
@@ -435,7 +445,8 @@ Each output has a prescaler with divisor N = ``PRESCALE_n``. It passes every Nth
 its level to ``trig_out[n]``, the first of them being the Nth after reset or after a write
 to ``PRESCALE_n``. N of 0 or 1 passes every pulse, so the highest threshold of a set of
 prescaled triggers is never scaled down (STAR EMC Requirements Document, section 6.1.9,
-Jets).
+Jets). A level whose ``SEQ_CONTROL.output_enable[n]`` is 0 gives no level pulse, so its
+prescaler does not count it.
 
 **Trigger latency.** A header sampled at ``core_clk`` edge t causes its ``trig_out`` pulse
 in the cycle that begins at edge t + 8, so the register that drives ``trig_out`` is loaded at
@@ -518,10 +529,12 @@ APB interface
 
 The slave follows APB3. It inserts wait states until the core domain has performed the
 access. The access phase, counting the cycle with ``apb_pready``, lasts 6 or 7 ``apb_clk``
-cycles when the slave is idle, and 8 or 9 when the transfer follows the previous one back to
-back, depending on the phase of the two clocks. A transfer set up in the first cycle after
-the APB reset ends takes 10 or 11 cycles, and one set up in the second cycle 9 or 10. A transfer that finds the core domain in reset ends
-in its first access cycle. The slave takes a transfer on ``apb_psel``, in its setup phase, or
+cycles when the slave is idle, 6 to 8 when the setup follows the end of the previous transfer
+by one cycle, and 7 to 9 when it follows back to back, depending on the phase and drift of
+the two clocks. A transfer that follows one ended with ``apb_pslverr`` takes the length of one
+set up with the slave idle. A transfer set up in the first cycle after the APB reset ends
+takes 10 or 11 cycles, and one set up in the second cycle 9 or 10. A transfer that finds the
+core domain in reset ends in its first access cycle. The slave takes a transfer on ``apb_psel``, in its setup phase, or
 in its access phase while the previous transfer's handshake is still closing, so it does not
 need ``apb_penable``. Reads have no side effects. ``apb_pslverr`` is high only when
 the core domain was in reset. Addresses with no register read 0 and ignore writes.
@@ -551,7 +564,7 @@ Global registers
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] ready (clear walk done), [1] FIFO empty, [2] FIFO full
+     - [0] ready (clear walk done), [1] FIFO empty, as ``fifo_empty``, [2] FIFO full
    * - 0x008
      - ``HOST_REQUESTER_ID``
      - RW
@@ -737,7 +750,8 @@ Requests that meet on one resource
      - The push is dropped and counted, the pop takes place.
    * - Push and pop at an empty FIFO
      - The pop is ignored, the record is shown 2 cycles after its push.
-   * - APB write to a condition, sequencer or prescaler register while events use it
+   * - APB write to a condition, sequencer, prescaler or ``TIMEOUT_LIMIT_k`` register while
+       events use it
      - The order is free. Each pipeline stage uses the value it sees at its own edge, so an
        event in flight can be judged partly with the old value. Reconfigure a condition
        while it is disabled.

@@ -31,7 +31,8 @@ Each side owns its flops, and no flop is written from the other domain.
      - Raised with a new transfer, cleared when the transfer ends. Drives ``core_request``.
    * - ``hold_address``, ``hold_write``, ``hold_wdata``
      - apb_clk, none
-     - Holding registers, loaded only at the edge that raises ``request``.
+     - Holding registers, loaded at every edge at which a transfer starts, whether or not
+       the APB reset is asserted. Release 1.2 loads them only outside the APB reset.
    * - ``respond``, ``apb_pslverr``, ``apb_prdata``
      - apb_clk, APB
      - Response registers. ``apb_pready`` is ``respond`` gated low by the APB reset.
@@ -117,7 +118,7 @@ is the delay to the ``core_clk`` edge that takes the request.
 
 The acknowledge is set between A0 + 62.5 ns and A0 + 75 ns plus d, so F is A0 + 3Ta or
 A0 + 4Ta. A write takes the same time. A new transfer waits for the acknowledge to be seen
-low, which adds two cycles when it follows the previous one back to back.
+low, which adds one or two cycles when it follows the previous one back to back.
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +129,9 @@ low, which adds two cycles when it follows the previous one back to back.
    * - Setup with the slave idle
      - 6 or 7
    * - Setup one cycle after the previous transfer ended
-     - 7 or 8
+     - 6 to 8
    * - Setup right after the previous transfer ended
-     - 8 or 9
+     - 7 to 9
    * - Setup in the first two cycles after the APB reset ends
      - 8 to 11
    * - Setup while the core reset is seen
@@ -182,8 +183,7 @@ At the APB port you see the following outcomes.
 
    * - Transfer
      - Outcome
-   * - Setup phase sampled from 4 ``apb_clk`` cycles after ``core_rst_n`` falls until
-       2 cycles after it rises
+   * - Setup phase sampled from the fall of ``core_rst_n`` until 2 cycles after it rises
      - ``apb_pslverr`` high, ``apb_prdata`` 0, no effect
    * - In progress when ``core_rst_n`` falls
      - As above, or a normal completion if the core had already performed it. A write is
@@ -201,6 +201,14 @@ When ``apb_rst_n`` falls at t0, ``apb_pready`` goes low at once because it is ga
 internal reset. ``request`` and the transfer control are cleared at the first ``apb_clk``
 edge b after t0. A transfer in progress is abandoned, but an access that the core side has
 already taken is completed there.
+
+At edge b the reset can arrive inside the flops' setup and hold window, so each flop resolves
+it on its own and ``request`` can still rise. The holding registers therefore load at every
+edge at which a transfer starts, with no reset term in their enable. At such an edge the core
+samples nothing, so they always hold one whole transfer, and ``request`` alone decides
+whether it is performed. In release 1.2 the enable leaves out edges at which the reset is
+asserted, so such an edge can load some bits and not others while ``request`` rises, and the
+core then performs a write of mixed address and data.
 
 On the core side, a request raised at b - Ta, the last edge before the reset acts, starts
 its access by b + Tc. The core samples the holding registers at that start only, so
