@@ -478,3 +478,34 @@ the specification. FT-4 and FT-5 were then added to it.
        and the specification counts reset edges in cycles throughout. No zero-delay
        simulation can place an asynchronous edge inside the window.
      - none
+
+Review of the APB reset at a transfer's start edge
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - AR-1
+     - A write of D1 to P completes and the handshake closes. The master sets up a read of Q,
+       and ``apb_rst_n`` falls so that the internal APB reset reaches the APB flops inside
+       their setup and hold window at the edge that takes the read. The holding registers'
+       enable, ``start_transfer && !apb_reset``, is seen as 1 by some of the 43 bits and 0
+       by others, while ``request`` can still rise for one cycle. With ``hold_write`` still
+       1, the core performs a write that mixes D1 with the bus data at an address that mixes
+       P and Q. Zero-delay simulation cannot place the reset inside the window, and static
+       timing checks the reset only against its maximum delay.
+     - serious
+     - Release 1.3 loads the holding registers on ``start_transfer`` alone. At such an edge
+       ``request`` is low and the core samples nothing, so the registers always hold one
+       whole transfer, and only ``request`` can be caught by the reset. No other flop input
+       in either domain, and no SRAM input, is reached by a reset that does not reset it.
+     - ECO inside testbench ``reset_apb`` with the holding load check bound to
+       ``apb_bridge`` (``make eco-inside-bench``); the same run with the mend taken out
+       (``make eco-test-inside-bench``); ``make eco-reset-reach`` on the ECO's routed
+       netlist and ``make test-reset-reach`` on release 1.2's

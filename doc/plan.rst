@@ -852,7 +852,8 @@ Forced trigger ECO
 ------------------
 
 Release 1.3 adds ``FORCE_TRIGGER`` (interface specification, Prescalers and trigger outputs)
-to the signed-off release 1.2 layout as a functional ECO. The RTL, constraints and flow of
+to the signed-off release 1.2 layout as a functional ECO, and mends the load enable of the APB
+holding registers (section Reset, APB reset). The RTL, constraints and flow of
 release 1.2 stay as they are, so that make rebuilds its database exactly. The change is a set
 of patches in eco/force_trigger/, which make applies to a copy of the sources, and a script
 that edits the finished 1.2 database.
@@ -883,6 +884,8 @@ single-cycle ``core_clk`` paths that need no constraint of their own.
    * - ``summary_fifo``
      - The trigger mask and the push request take ``trig_next`` OR ``force_pulse``. Bits 59:0
        of the record are 0 unless some ``trig_next`` bit is 1.
+   * - ``apb_bridge``
+     - The holding registers load on ``start_transfer`` alone, without ``!apb_reset``.
 
 The netlist patch follows the RTL change gate for gate. It takes each old signal at a register
 output, at a pin that the change feeds, or at the one gate that forms the push request, so that
@@ -918,6 +921,11 @@ net. Where that net holds a register's synchronous reset, as at the D pins of ``
        ``global_rdata[0]`` and an or2 in front of that of ``global_rdata[1]``
      - Bit 0 loses the select and bit 1 gains it, which turns revision 0x01 into 0x02. Both
        registers have a synchronous reset, which the reset term of the select matches.
+   * - ``force_trigger_holding_idle``: nor2 of ``core_reset_seen`` and ``acknowledge_seen``
+     - The enable gate of the 43 holding registers, a nand2 of the accept term and a nor3 of
+       the same two signals with ``apb_reset``. The nor2 replaces the nor3 at that gate only,
+       and the ``request`` flop still reads the nor3. The script finds the gate from the
+       holding registers' multiplexers.
 
 The script removes the fill, places each new cell at the pins that it serves, and repairs slew,
 capacitance and timing on placement estimates with every release 1.2 cell and net held by
@@ -968,6 +976,18 @@ normally or with ``apb_pslverr``. The testbench accepts either outcome. It requi
 edge w with a normal completion and none with ``apb_pslverr``, and prints which outcome came. In
 the ``force`` run on the patched RTL, the writes set up at most 84.2 ns after the release ended
 with ``apb_pslverr`` and those set up 88.0 ns or more after it completed normally, six of each.
+
+The ``reset_apb`` run gains a directed case for the holding registers. After a write to one
+register, it sets up a read of another with the slave idle and asserts ``apb_rst_n`` 2 to 10 ns
+before the ``apb_clk`` edge that takes the read, eight times with the ``apb_clk`` phase moved.
+The read is abandoned, and both registers must keep their values. The ECO's inside testbench
+(``make eco-inside-bench``) binds ``tb/apb_holding_loads.sv`` to ``apb_bridge``, which checks at
+every edge at which a transfer starts that the holding registers take ``apb_paddr[11:2]``,
+``apb_pwrite`` and ``apb_pwdata``, and fails the ``reset_apb`` run if no start met the reset.
+``make eco-test-inside-bench`` runs it with the mend taken out and expects the failure.
+``make eco-reset-reach`` checks the routed netlist for any flop input that a reset reaches
+without resetting the flop, and ``make test-reset-reach`` expects exactly the 43 holding
+registers in the release 1.2 netlist.
 
 Three faults were applied by hand to a copy of the patched APB bridge to see these checks fail.
 A kept write that is completed after the APB reset without being performed gives 43 errors, a
