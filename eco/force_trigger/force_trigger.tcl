@@ -293,6 +293,7 @@ insert_before [[register "u_config_registers.global_rdata\[1\]"] findITerm D] or
 # Load the APB holding registers at every transfer start. Synthesis made their enable a nand2 of
 # the accept term and a nor3 of apb_reset and the two synchronizer outputs, which the request
 # flop also reads. The nand2 gets a nor2 of the two synchronizer outputs in place of the nor3.
+# Buffers and hold delay cells between the gates are passed.
 proc driver_behind_buffers {net} {
     while 1 {
         set driver [$net getFirstOutput]
@@ -300,7 +301,8 @@ proc driver_behind_buffers {net} {
             error "eco: net [$net getName] has no driver"
         }
         set inst [$driver getInst]
-        if {![string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__(.*buf_|dlygate|dlymetal)} $master]} {
             return $inst
         }
         set net [[$inst findITerm A] getNet]
