@@ -637,12 +637,14 @@ skew. The routed layout's chain list is ``build/flow/10_cts_scan_chains.txt``.
 Checks
 ~~~~~~
 
-``make check`` is the test command that CI runs. It runs 17 checks in order and ends with a line
-of counts: the reference model tests, the fault tests of the project's own checks, the
-sign-off groups that need only the sources (lock, design, bench, coverage and mutants), the
-four-state reset simulation, the inside testbench and the valid-term proof with their fault
-tests, the flow through placement with the cell, floorplan and scan shift checks on the placed
-design, the sign-off of the bench and the placed layout, and the early sign-off. The inside
+``make check`` is the test command that CI runs. It runs 20 checks in order and ends with a line
+of counts: the reference model tests of both releases, the fault tests of the project's own
+checks, the sign-off groups that need only the sources (lock, design, bench, coverage and
+mutants, and lock, design and bench of the ECO's patched sources), the four-state reset
+simulation, the inside testbench and the valid-term proof with their fault tests, the flow
+through placement with the reset reach test on its netlist and the cell, floorplan and scan
+shift checks on the placed design, the sign-off of the bench and the placed layout, and the
+early sign-off. The inside
 testbench runs the sign-off bench's runs, plus a counter wrap run (``+test=wrap``) and a count
 run (``+test=counts``), with SRAM collision monitors bound to all seven macros.
 
@@ -682,6 +684,14 @@ command does not measure.
        and a header names its corner, mode and layout commit. The SDC stands alone, and each
        view is read back in OpenROAD or OpenSTA.
      - ``make test-check-views`` (20 damaged views, an undeclared unread input)
+   * - reset reach
+     - no reset reaches the D input of a flop, or the enable of its clock gate, unless the flop's
+       D input is a constant while that reset is asserted, and no reset reaches a macro's
+       select, write enable, mask, address or data input. Each cell is evaluated from its
+       Liberty function with the reset at 1 and every other input unknown. Release 1.3 only
+       (``make eco-reset-reach``)
+     - ``make test-reset-reach`` (the release 1.2 netlist, whose 43 APB holding registers it
+       must report, and nothing else)
 
 The SDC sets no slew limit on clock paths (``set_max_transition -clock_path``), so no clock-pin
 slew check of the project's own applies, and the sign-off's ``clocks`` check judges clock slew.
