@@ -19,17 +19,17 @@ trigger_engine,wire_length_um,3.36399e+06
 trigger_engine_force,bench_cycles,14400
 trigger_engine_force,bench_header_rate_pct,100
 trigger_engine_force,bench_trigger_latency_cycles,8
-trigger_engine_force,cell_area_um2,577848
+trigger_engine_force,cell_area_um2,577880
 trigger_engine_force,core_area_um2,6.96553e+06
 trigger_engine_force,die_area_um2,7.08565e+06
-trigger_engine_force,excepted_endpoints,17538
+trigger_engine_force,excepted_endpoints,17458
 trigger_engine_force,exceptions,10
 trigger_engine_force,hold_slack_ns,0.055952
 trigger_engine_force,max_delays_ns,12.5
 trigger_engine_force,period_ns,12.5
 trigger_engine_force,power_mw,119.778
-trigger_engine_force,setup_slack_ns,0.330203
-trigger_engine_force,synth_cells,36956
-trigger_engine_force,timed_endpoints,40077
+trigger_engine_force,setup_slack_ns,0.330044
+trigger_engine_force,synth_cells,36981
+trigger_engine_force,timed_endpoints,40080
 trigger_engine_force,trigger_latency_spread_cycles,0
-trigger_engine_force,wire_length_um,3.37905e+06
+trigger_engine_force,wire_length_um,3.37911e+06
