@@ -24,8 +24,9 @@ signoff_sixth.rst).
 Release 1.3
 -----------
 
-Release 1.3 adds the forced trigger to release 1.2 as a functional ECO on its routed layout
-(run record eco_force_trigger.rst). You see these changes:
+Release 1.3 adds the forced trigger to release 1.2 as a functional ECO on its routed layout,
+and mends the APB holding registers' load in the same ECO (run records Forced trigger ECO and
+APB holding register enable). You see these changes:
 
 .. list-table::
    :header-rows: 1
@@ -44,14 +45,22 @@ Release 1.3 adds the forced trigger to release 1.2 as a functional ECO on its ro
        bits and whose bits 59:0 are 0. A forced bit in a cycle with a sequenced pulse is added
        to that record's mask. A forced push at a full FIFO is dropped and counted in
        ``OVERFLOW_COUNT``.
+   * - APB reset at the edge that takes a transfer
+     - The transfer is performed with its own address and data, or not at all. Release 1.2 can
+       perform a write whose address and data mix it with the previous transfer.
+   * - ``apb_rst_n`` setup in ``shift``
+     - 1.654 ns rising and 1.859 ns falling at ss_100C_1v60 (release 1.2: 2.542 and 2.314 ns),
+       because the reset no longer reaches the holding registers through the reset bypass.
 
 Nothing else that you see changes. The outline, the pins and their order, the supplies, the
 clock trees, the scan chains, the port budgets and the trigger latency of header and timeout
 events are those of release 1.2, and the ECO adds no flop. The release 1.3 views are committed
 under ``views/force_trigger/`` beside the release 1.2 views in ``views/``. Their LEF and pin
-order equal those of release 1.2 apart from the commit named in their header lines. The timing
-models' arcs differ by fractions of a picosecond, because the new wires beside the clock nets
-change their coupling, and the clock report's means and bounds by at most 2 ps. The clock,
+order equal those of release 1.2 apart from the commit named in their header lines. Apart from
+the ``apb_rst_n`` arcs above, the timing models' arcs differ from release 1.2's by at most 25 ps
+at ss_100C_1v60 and 8 ps at ff_n40C_1v95, the largest on ``hdr_timestamp[16]``, where the ECO's
+new wires change the coupling of old ones (not traced net by net). The clock report's means and
+bounds differ by at most 2 ps. The clock,
 interface, supply and antenna figures in the rest of this guide were read from the release 1.2
 layout and hold for release 1.3 to that precision.
 

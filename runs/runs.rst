@@ -426,6 +426,27 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 577,848 (cells)
      - eco_force_trigger.rst
+   * - release 1.3 with the holding register change: uninterrupted ``make signoff``
+     - 5ac007b
+     - both layouts from an empty build; release 1.2 SIGNOFF PASS (32 passed); the ECO failed
+       ``rebuilt`` (views of the forced trigger alone) and ``record``; 18 of 19 checks pass
+     - +0.330
+     - 0.000
+     - +0.056 (ff)
+     - not read
+     - 0
+     - 577,880 (cells)
+     - eco_apb_holding_enable.rst
+   * - release 1.3, views renewed, ``--record``
+     - a0cc53f
+     - sign-off of the ECO, every group (SIGNOFF PASS, 32 passed, 324 nets rerouted)
+     - +0.330
+     - 0.000
+     - +0.056 (ff)
+     - not read
+     - 0
+     - 577,880 (cells)
+     - eco_apb_holding_enable.rst
 
 Sign-off verdicts
 -----------------

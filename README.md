@@ -16,9 +16,9 @@ trigger_engine: 32 passed; not applicable: frozen, levels` with the project's se
 passing, and the release run on that build gave the same verdict with nothing in
 `signoff/pending` (run record [Release 1.2](runs/release_1_2.rst)). The table gives each target
 against that build. Figures that rest on the SRAMs' typical-only views are estimates. Release
-1.3, the forced trigger as a functional ECO on the 1.2 layout, is built and passes its own
-sign-off on the development build, but its uninterrupted `make signoff` and release run have not
-been done, so it is **not yet released** (section Release 1.3 below).
+1.3, the forced trigger and a mend of the APB holding registers as a functional ECO on the 1.2
+layout, passes its own sign-off after an uninterrupted `make signoff` of both layouts, but it is
+**not yet released** (section Release 1.3 below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,7 +56,7 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command that CI calls: 19 checks, from the model tests (of both releases) through the flow to placement and the early sign-off, ending with a line of counts |
+| `make check` | the test command that CI calls: 20 checks, from the model tests (of both releases) through the flow to placement and the early sign-off, ending with a line of counts |
 | `make place` | synthesis, floorplan, macros, pins, taps, grid, scan insertion and placement |
 | `make flow` (or `make gds`) | every stage to the GDS: clock trees, routing, the timing ECO, driver sizing after it, fill |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, four timing models, netlist, SPEF, SDC, pin order |
@@ -68,6 +68,7 @@ command `signoff`. Only SIGNOFF PASS from `signoff` counts as sign-off.
 | `make valid-term-proof` | SBY proof that the counter pulses' valid term is redundant while `scan_mode` is 0 |
 | `make eco-flow` | release 1.3: the forced trigger ECO on the finished 1.2 database, in `build/force_trigger/` |
 | `make eco-views`, `make eco-signoff-run` | release 1.3: its views, and the sign-off command on it with `signoff/trigger_engine_force.toml` |
+| `make eco-inside-bench`, `make eco-reset-reach` | release 1.3: the inside testbench with the APB holding load check, and the check that no reset reaches storage that it does not reset |
 | `make picture` | the layout picture above, from the GDS |
 | `make model` | the protocol models (Debian package `rumur`, outside CI) |
 
@@ -85,7 +86,7 @@ the SDC in `constraints/`, the flow in `flow/`, scripts in `scripts/` and views 
 | 1.0 | 2e4ff87 | c061ea4 | [Release 1.0](runs/release_1_0.rst) |
 | 1.1 | b392e9f | c061ea4 | [Release 1.1](runs/release_1_1.rst) |
 | 1.2 | 89193b7 | 4c196b6 | [Release 1.2](runs/release_1_2.rst) |
-| 1.3 | not yet released | 1.2's, and the ECO of c473eb9 | [Forced trigger ECO](runs/eco_force_trigger.rst) |
+| 1.3 | not yet released | 1.2's, and the ECO of 827d9f1 | [Forced trigger ECO](runs/eco_force_trigger.rst), [APB holding register enable](runs/eco_apb_holding_enable.rst) |
 
 Release 1.2 recovers power and cell area with the outline, pins, interface, clocks, modes and
 targets unchanged. Its record gives the changes, the goals and the figures against release 1.1.
@@ -105,40 +106,53 @@ changes are patches in `eco/force_trigger/`, and three scripts there edit the fi
 database with no new flop, no moved or removed cell and the clock tree untouched. Its views are in
 `views/force_trigger/`, and its LEF and pin order equal 1.2's but for their header line.
 
-On the development build, `signoff run signoff/trigger_engine_force.toml` ended in `SIGNOFF PASS
-trigger_engine_force: 32 passed; not applicable: levels, record` with `--record`. In a fresh
-clone of commit e7470e3 with a copy of the clean 1.2 build and the locked limits beside it, the
-ECO rebuilt byte for byte and its sign-off gave `SIGNOFF PASS trigger_engine_force: 33 passed;
-not applicable: levels`, with the project's eight checks of the ECO'd layout passing. Figures are
-from the development build's run and, for 1.2, from its release build; power is an estimate.
+The same ECO mends the load of the APB holding registers. Release 1.2 loads them only outside
+the APB reset, so an APB reset that asserts at the edge that takes a transfer can load some bits
+and not others while the request still rises, and the core can then perform a write of mixed
+address and data. Release 1.3 loads them at every transfer start, one nor2 in the netlist, so
+such a transfer is performed with its own address and data or not at all. No other flop or SRAM
+input is reached by a reset that does not reset it (`make eco-reset-reach`). The ECO's inside
+testbench checks the holding registers at every transfer start, fails without the mend, and
+passes with it ([run record](runs/eco_apb_holding_enable.rst)).
+
+The uninterrupted `make signoff` of commit 5ac007b, in a fresh clone with an empty build and the
+locked limits beside it, rebuilt release 1.2 with its views byte for byte and gave `SIGNOFF PASS
+trigger_engine: 32 passed; not applicable: frozen, levels`. On the ECO it failed only `rebuilt`
+and `record`, because the committed ECO views and figures were still those of the forced trigger
+alone, with the project's other 18 checks passing. With the views renewed (a0cc53f), `make
+eco-signoff-run SIGNOFF_FLAGS=--record` on the same build gave `SIGNOFF PASS
+trigger_engine_force: 32 passed; not applicable: levels, record`. Figures for 1.2 are from its
+release build and for 1.3 from that run; power and IR drop are estimates.
 
 | Figure | Limit or goal | 1.2 | 1.3 |
 |---|---|---|---|
-| Setup, `func`, ss / tt / ff | 0 or more | +0.574 / +3.570 / +4.263 ns | +0.573 / +3.568 / +4.261 ns |
+| Setup, `func`, ss / tt / ff | 0 or more | +0.574 / +3.570 / +4.263 ns | +0.572 / +3.567 / +4.261 ns |
 | Setup, `shift`, ss / tt / ff | 0 or more | +0.330 / +1.345 / +1.769 ns | the same |
-| Hold, both modes, ss / tt / ff | 0 or more | +0.202 / +0.088 / +0.056 ns | the same to 1 ps |
-| Port skew, clock slew at tt, IR drop | 0.5 ns, 150 ps, 3% | 0.442 ns, 142.7 ps, 0.057% | 0.441 ns, 142.6 ps, 0.057% |
+| Hold, both modes, ss / tt / ff | 0 or more | +0.202 / +0.088 / +0.056 ns | +0.201 / +0.088 / +0.056 ns |
+| Port skew, clock slew at tt, IR drop | 0.5 ns, 150 ps, 3% | 0.442 ns, 142.7 ps, 0.057% | 0.441 ns, 142.7 ps, 0.057% |
 | Power on the workload | at most 120 mW | 119.770 mW | 119.778 mW |
-| Cell area | at most 590,000 um2 | 576,829 um2 | 577,848 um2 |
-| Cells added, removed, resized, moved | | | 113, 0, 0, 0 |
-| Nets rerouted | at most 500 | | 307 |
+| Cell area | at most 590,000 um2 | 576,829 um2 | 577,880 um2 |
+| Cells added, removed, resized, moved | | | 116, 0, 0, 0 |
+| Nets rerouted | at most 500 | | 324 |
 | DRC, LVS, antennas, approved list | clean | clean | clean |
-| Time to the finished database | | 7,653 s, synthesis to GDS | 886 s for the ECO |
+| Time to the finished database, this machine | | 4,662 s, synthesis to GDS | 733 s for the ECO |
 
 ## What is closed and what is open
 
 Closed: the specification and design reviews, the protocol and reference models, every unit at
 full size, both testbenches, the cell list, the constraints, the flow to the GDS with its ECO, the
 views and their check, the integration notes, the planted faults, and release 1.3's patches,
-model tests, `force` bench run, ECO scripts, views and sign-off configuration. CI (`make check`)
-passed all 19 checks in 24 minutes on a clean clone of commit b415225, run by `.ci/run` with an
-empty home folder. The two checks of release 1.3 took 28 s of that, and the test of the inside
-testbench's planted faults, which now includes the SRAM gate edges, 170 s. Every sign-off run and its verdict is in the run table ([Runs](runs/runs.rst)).
+model tests, `force` bench run, holding register mend, ECO scripts, views and sign-off
+configuration. CI (`make check`) passed all 20 checks in 891 s on a clean clone of commit
+5ac007b, run by `.ci/run` with an empty home folder. Every sign-off run and its verdict is in the
+run table ([Runs](runs/runs.rst)).
 
 Open and weak points, detailed in the plan, integration notes, design review and run records:
 
-- Release 1.3 has no uninterrupted `make signoff` of both layouts from an empty build and no
-  release run yet.
+- Release 1.3 is not released. Its uninterrupted `make signoff` needed the renewed ECO views and
+  a `--record` run after it, so no single run has judged both layouts with nothing failed.
+- No simulation places an APB reset inside the flops' setup and hold window, so the holding
+  register mend rests on its argument and the reset reach check. Release 1.2 keeps the defect.
 - The sign-off allows twelve bench runs, so the ECO's bench runs `table` and `fifo` one after the
   other in one run. The `force` run prints, without checking, whether a write whose core reset
   falls after its edge w ends with `apb_pslverr`, since the specification allows both.
