@@ -118,8 +118,12 @@ including the ECO's holding load checks and the reset reach check.
 The views were renewed from that build (commit a0cc53f), and ``make eco-signoff-run
 SIGNOFF_FLAGS=--record`` on the same build, in the same clone at that commit, gave ``SIGNOFF
 PASS trigger_engine_force: 32 passed; not applicable: levels, record`` and wrote the moved
-figures (commit d768be6). Release 1.2's figures are from its release build, the forced trigger
-alone from its run 8 (run record Forced trigger ECO).
+figures (commit d768be6). The release run, ``signoff run signoff/trigger_engine_force.toml
+--release -j 8`` on the same build at d768be6, took about 2,000 s and ended in ``SIGNOFF PASS
+trigger_engine_force: 33 passed; not applicable: levels``, with ``lock``, ``rebuilt`` (6 of 6),
+``frozen``, ``goals``, ``faults`` and ``record`` (19 of 19) passing and nothing pending. The
+release 1.2 configuration had no release run on this build. Release 1.2's figures are from its
+release build, the forced trigger alone from its run 8 (run record Forced trigger ECO).
 
 .. list-table::
    :header-rows: 1

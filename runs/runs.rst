@@ -447,6 +447,16 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 577,880 (cells)
      - eco_apb_holding_enable.rst
+   * - release 1.3, release run of the ECO's configuration
+     - d768be6
+     - sign-off of the ECO with ``--release`` (SIGNOFF PASS, 33 passed, nothing pending)
+     - +0.330
+     - 0.000
+     - +0.056 (ff)
+     - not read
+     - 0
+     - 577,880 (cells)
+     - eco_apb_holding_enable.rst
 
 Sign-off verdicts
 -----------------
@@ -463,3 +473,8 @@ build and a release run on that build. The uninterrupted run of release 1.1 had 
 limits beside its clone, so ``lock`` had nothing to judge there and the release run judged it.
 Both runs of release 1.2 judged ``lock``. Before them, the four layouts of release 1.2 were
 judged on the dev build in partial runs, and the fourth passed every group over two runs.
+
+The uninterrupted ``make signoff`` of the release 1.3 ECO with the holding register change
+passed release 1.2 and failed the ECO's ``rebuilt`` and ``record``, because the committed ECO
+views and figures were those of the forced trigger alone. The views were renewed, and a
+``--record`` run and a release run of the ECO's configuration on the same build passed.
