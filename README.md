@@ -145,8 +145,8 @@ Closed: the specification and design reviews, the protocol and reference models,
 full size, both testbenches, the cell list, the constraints, the flow to the GDS with its ECO, the
 views and their check, the integration notes, the planted faults, and release 1.3's patches,
 model tests, `force` bench run, holding register mend, ECO scripts, views and sign-off
-configuration. CI (`make check`) passed all 20 checks in 891 s on a clean clone of commit
-5ac007b, run by `.ci/run` with an empty home folder. Every sign-off run and its verdict is in the
+configuration. CI (`make check`) passed all 20 checks in 1,215 s on a clean clone of commit
+e7eba4d, run by `.ci/run` with an empty home folder. Every sign-off run and its verdict is in the
 run table ([Runs](runs/runs.rst)).
 
 Open and weak points, detailed in the plan, integration notes, design review and run records:
