@@ -208,7 +208,7 @@ edge at which a transfer starts, with no reset term in their enable. At such an 
 samples nothing, so they always hold one whole transfer, and ``request`` alone decides
 whether it is performed. In release 1.2 the enable leaves out edges at which the reset is
 asserted, so such an edge can load some bits and not others while ``request`` rises, and the
-core then performs a write of mixed address and data.
+core can then perform a write of mixed address and data.
 
 On the core side, a request raised at b - Ta, the last edge before the reset acts, starts
 its access by b + Tc. The core samples the holding registers at that start only, so
