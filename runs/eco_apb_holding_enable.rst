@@ -122,7 +122,8 @@ figures (commit d768be6). The release run, ``signoff run signoff/trigger_engine_
 --release -j 8`` on the same build at d768be6, took about 2,000 s and ended in ``SIGNOFF PASS
 trigger_engine_force: 33 passed; not applicable: levels``, with ``lock``, ``rebuilt`` (6 of 6),
 ``frozen``, ``goals``, ``faults`` and ``record`` (19 of 19) passing and nothing pending. The
-release 1.2 configuration had no release run on this build. Release 1.2's figures are from its
+release run of the release 1.2 configuration on the same build (commit 32355b2) ended in
+``SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels``. Release 1.2's figures are from its
 release build, the forced trigger alone from its run 8 (run record Forced trigger ECO).
 
 .. list-table::

@@ -457,6 +457,16 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 577,880 (cells)
      - eco_apb_holding_enable.rst
+   * - release 1.3 build, release run of the release 1.2 configuration
+     - 32355b2
+     - sign-off of release 1.2 with ``--release`` (SIGNOFF PASS, 32 passed, nothing pending)
+     - +0.330
+     - 0.000
+     - +0.056 (ff)
+     - not read
+     - 0
+     - 576,829 (cells)
+     - eco_apb_holding_enable.rst
 
 Sign-off verdicts
 -----------------
@@ -477,4 +487,4 @@ judged on the dev build in partial runs, and the fourth passed every group over 
 The uninterrupted ``make signoff`` of the release 1.3 ECO with the holding register change
 passed release 1.2 and failed the ECO's ``rebuilt`` and ``record``, because the committed ECO
 views and figures were those of the forced trigger alone. The views were renewed, and a
-``--record`` run and a release run of the ECO's configuration on the same build passed.
+``--record`` run and release runs of both configurations on the same build passed.

@@ -123,7 +123,8 @@ alone, with the project's other 18 checks passing. With the views renewed (a0cc5
 eco-signoff-run SIGNOFF_FLAGS=--record` on the same build gave `SIGNOFF PASS
 trigger_engine_force: 32 passed; not applicable: levels, record`, and the release run of the ECO's
 configuration on that build (d768be6) gave `SIGNOFF PASS trigger_engine_force: 33 passed; not
-applicable: levels` with nothing in `signoff/pending`. Figures for 1.2 are from its release build
+applicable: levels` with nothing in `signoff/pending`, and that of release 1.2 (32355b2) `SIGNOFF
+PASS trigger_engine: 32 passed; not applicable: frozen, levels`. Figures for 1.2 are from its release build
 and for 1.3 from the `--record` run; power and IR drop are estimates.
 
 | Figure | Limit or goal | 1.2 | 1.3 |
@@ -152,8 +153,7 @@ run table ([Runs](runs/runs.rst)).
 Open and weak points, detailed in the plan, integration notes, design review and run records:
 
 - Release 1.3 is not released. Its uninterrupted `make signoff` needed the renewed ECO views and
-  a `--record` run after it, so no single run has judged both layouts with nothing failed, and
-  the release 1.2 configuration had no release run on that build.
+  a `--record` run after it, so no single run has judged both layouts with nothing failed.
 - No simulation places an APB reset inside the flops' setup and hold window, so the holding
   register mend rests on its argument and the reset reach check. Release 1.2 keeps the defect.
 - The sign-off allows twelve bench runs, so the ECO's bench runs `table` and `fifo` one after the
