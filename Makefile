@@ -41,7 +41,7 @@ stage_libs = $(shell sed -n 's|^source .*(FLOW_DIR)/\(lib/[a-z_]*\.tcl\)$$|flow/
 
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan macros pins tapcells grid scan global_place place cts global_route \
-	detail_route eco eco_size finish gds views check-views test-check-views clock-report power-report picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
+	detail_route eco eco_size finish gds views check-views test-check-views antenna-gds test-antenna-gds clock-report power-report picture flow signoff signoff-run check-cells check-floorplan check-cells-final check-floorplan-final early ci test-cells \
 	test-floorplan test-flow-checks tests clean-flow FORCE
 
 all: flow
@@ -163,6 +163,16 @@ check-views:
 test-check-views:
 	$(PYTHON) tests/cases/test_check_views.py --views $(VIEWS_DIR) --design $(DESIGN_JSON) --kit $(KIT_DIR) \
 		--def $(FLOW_OUT)/13_finish.def --header-order $(HEADER_PIN_ORDER)
+
+# Antenna ratios read from the GDS, with the gates, diffusion and metal inside the cells and SRAMs,
+# which the sign-off command's check does not see
+ANTENNA_THREADS ?= 4
+antenna-gds: $(FLOW_OUT)/$(TOP).gds
+	$(PYTHON) scripts/antenna_gds.py $< --top $(TOP) --def $(FLOW_OUT)/13_finish.def --kit $(KIT_DIR) \
+		--report $(REPORT_DIR)/antenna_gds.txt --threads $(ANTENNA_THREADS)
+
+test-antenna-gds: $(KIT_DIR)/kit.done
+	$(PYTHON) tests/cases/test_antenna_gds.py --kit $(KIT_DIR)
 
 # Clock latency and port timing of the finished layout, one corner and mode a session.
 # CLOCK_REPORT_ODB can name another finished database.

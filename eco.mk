@@ -10,7 +10,7 @@ ECO_SOURCES := $(shell git ls-files rtl tb model tests design.json 2>/dev/null |
 
 .PHONY: eco-sources eco-synth eco-flow eco-gds eco-views eco-check-views eco-signoff-run eco-clock-report \
 	test-model-force signoff-ci-force eco-check-cells eco-check-floorplan eco-scan-sim eco-reset-x-sim \
-	eco-inside-bench eco-test-inside-bench eco-reset-reach
+	eco-inside-bench eco-test-inside-bench eco-reset-reach eco-antenna-gds
 
 # Patched copy of the RTL, model and testbench, and its design description
 eco-sources: $(ECO_BUILD)/sources.done
@@ -95,6 +95,9 @@ ECO_CHECK = $(MAKE) --no-print-directory -o $(ECO_FINISH) FLOW_OUT=$(ECO_FLOW) V
 
 eco-check-views:
 	$(ECO_CHECK) check-views
+
+eco-antenna-gds: $(ECO_FLOW)/$(TOP).gds $(ECO_FINISH)
+	$(ECO_CHECK) -o $(ECO_FLOW)/$(TOP).gds REPORT_DIR=$(ECO_BUILD)/reports antenna-gds
 
 eco-check-cells: $(ECO_FINISH)
 	$(ECO_CHECK) check-cells-final
