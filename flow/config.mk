@@ -96,6 +96,8 @@ ANTENNA_MARGIN ?= 0
 # Detailed routing
 ROUTE_THREADS ?= 8
 ROUTE_END_ITERATION ?= 64
+ANTENNA_ROUNDS ?= 6
+ANTENNA_ROUTED_MARGIN ?= 10
 
 # Finish
 FILL_CELLS ?= sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

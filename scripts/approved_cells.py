@@ -227,6 +227,17 @@ def write_lef(source, approved, path):
     macros = list(re.finditer(r"^MACRO (\S+)\n.*?^END \1\s*\n", text, re.M | re.S))
     header = text[: macros[0].start()]
     kept = [match.group(0) for match in macros if match.group(1) in approved]
+
+    # Take the gate area off the antenna diode's pin. The kit gives it the diode's own area, so the
+    # router's checker counts every diode as a gate, and each one it inserts divides the ratio that it
+    # was put in to fix.
+    for index, body in enumerate(kept):
+        if re.search(r"^  CLASS CORE ANTENNACELL ;", body, re.M):
+            kept[index], count = re.subn(r"^\s*ANTENNAGATEAREA [\d.]+ ;\n", "", body, flags=re.M)
+            name = body.split()[1]
+            print(f"approved_cells: {name}: gate area taken off {count} diode pins")
+            if count == 0:
+                sys.exit(f"approved_cells: {name} has no gate area to take off")
     Path(path).write_text(header + "\n".join(kept) + "\nEND LIBRARY\n")
     return {match.group(1) for match in macros}
 

@@ -237,13 +237,6 @@ proc route_changed_nets {before kept stage} {
     detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 
     # Repair the antennas that the new wires made
-    set violations [check_antennas]
-    for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
-        puts "flow: antenna round $round: $violations nets in violation"
-        repair_antennas $::env(ANTENNA_DIODE) -iterations 1
-        detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-        set violations [check_antennas]
-    }
-    puts "flow: $violations nets left with antenna violations"
+    repair_routed_antennas $drc_report $::env(OUT_DIR)/${stage}_antennas.rpt
     return [llength $changed]
 }

@@ -19,14 +19,7 @@ detailed_route -output_drc $markers -output_maze $::env(OUT_DIR)/12_detail_route
     -droute_end_iter $::env(ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1
 
 # Repair what antennas the routed wires left, and route the repairs
-set violations [check_antennas -report_file $::env(OUT_DIR)/12_detail_route_antennas.rpt]
-for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
-    puts "flow: antenna round $round: $violations nets in violation"
-    repair_antennas $::env(ANTENNA_DIODE) -iterations 1
-    detailed_route -output_drc $markers -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-    set violations [check_antennas -report_file $::env(OUT_DIR)/12_detail_route_antennas.rpt]
-}
-puts "flow: $violations nets left with antenna violations"
+repair_routed_antennas $markers $::env(OUT_DIR)/12_detail_route_antennas.rpt
 
 # Count the markers that the router left
 set fp [open $markers]
