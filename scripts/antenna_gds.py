@@ -87,6 +87,9 @@ def read_lef_macros(paths):
         for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", Path(path).read_text(), flags=re.M | re.S):
             size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, flags=re.M)
             inputs = set()
+            if re.search(r"^\s*CLASS CORE ANTENNACELL ;", body, flags=re.M):
+                macros[name] = (float(size.group(1)), float(size.group(2)), inputs)
+                continue
             for pin, pin_body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1", body, flags=re.M | re.S):
                 if re.search(r"DIRECTION INPUT", pin_body) and not re.search(r"USE (POWER|GROUND)", pin_body):
                     inputs.add(pin)
@@ -154,58 +157,62 @@ def make_layers(l2n, layout):
     return layers, labels
 
 
-def judge_layer(layout, top, depth, name, kind, rule, threads):
-    """Extract the nets as they stand when this layer is etched, and return the nets over the limit."""
+def judge_layers(layout, top, depth, rules, threads):
+    """Extract the nets as they stand when the metal at this depth is etched, and return the nets over
+    the limit on it and on the cut above it, which joins nothing until the next metal exists."""
     l2n = db.LayoutToNetlist(db.RecursiveShapeIterator(layout, top, []))
     l2n.threads = threads
     layers, labels = make_layers(l2n, layout)
 
     # Connect the device layers and the stack up to this layer. Each layer also joins its own shapes.
-    for conductor in ["gate", "poly", "licon", "sd"] + [entry[0] for entry in STACK[:depth + 1]]:
+    judged = [entry for entry in STACK[depth:depth + 2] if entry is STACK[depth] or entry[1] == "cut"]
+    for conductor in ["gate", "poly", "licon", "sd"] + [entry[0] for entry in STACK[:depth + len(judged)]]:
         l2n.connect(layers[conductor])
     l2n.connect(layers["gate"], layers["poly"])
     l2n.connect(layers["poly"], layers["licon"])
     l2n.connect(layers["sd"], layers["licon"])
     below = layers["licon"]
-    for stack_name, _, _, _, _ in STACK[:depth + 1]:
+    for stack_name, _, _, _, _ in STACK[:depth + len(judged)]:
         l2n.connect(below, layers[stack_name])
         if stack_name in labels:
             l2n.connect(layers[stack_name], labels[stack_name])
         below = layers[stack_name]
     l2n.extract_netlist()
 
-    # Ratio of this layer's side area (metal) or area (cut) to the gate area, against the limit that the
+    # Ratio of each layer's side area (metal) or area (cut) to the gate area, against the limit that the
     # diffusion on the same net allows
-    if kind == "metal":
-        measure = f"perimeter(m) * {rule['thickness']!r}"
-    else:
-        measure = "area(m)"
-    expression = (
-        f"var d = area(s); var r = {measure} / area; var l = {pwl_expression(rule['points'], 'd')}; "
-        "put('ratio', r); put('limit', l); put('gate', area); put('diff', d); put('cluster', net.cluster_id); "
-        "put('qname', net.qname); skip(r <= l)"
-    )
-    result = l2n.evaluate_nets(layers["gate"], {"m": layers[name], "s": layers["sd"]}, expression)
-
-    # One row for each net, with its gates' locations
     nets = {}
-    for polygon in result.each():
-        properties = polygon.properties()
-        key = (properties["qname"].rsplit(":", 1)[0], properties["cluster"])
-        row = nets.setdefault(key, {
-            "layer": name,
-            "ratio": properties["ratio"],
-            "limit": properties["limit"],
-            "gate": properties["gate"],
-            "diff": properties["diff"],
-            "points": [],
-        })
-        box = polygon.bbox()
-        row["points"].append(((box.left + box.right) / 2 * layout.dbu, (box.bottom + box.top) / 2 * layout.dbu))
+    for name, kind, _, _, _ in judged:
+        rule = rules[name]
+        if kind == "metal":
+            measure = f"perimeter(m) * {rule['thickness']!r}"
+        else:
+            measure = "area(m)"
+        expression = (
+            f"var d = area(s); var r = {measure} / area; var l = {pwl_expression(rule['points'], 'd')}; "
+            "put('ratio', r); put('limit', l); put('gate', area); put('diff', d); put('cluster', net.cluster_id); "
+            "put('qname', net.qname); skip(r <= l)"
+        )
+        result = l2n.evaluate_nets(layers["gate"], {"m": layers[name], "s": layers["sd"]}, expression)
+
+        # One row for each net and layer, with its gates' locations
+        for polygon in result.each():
+            properties = polygon.properties()
+            key = (name, properties["qname"].rsplit(":", 1)[0], properties["cluster"])
+            row = nets.setdefault(key, {
+                "layer": name,
+                "ratio": properties["ratio"],
+                "limit": properties["limit"],
+                "gate": properties["gate"],
+                "diff": properties["diff"],
+                "points": [],
+            })
+            box = polygon.bbox()
+            row["points"].append(((box.left + box.right) / 2 * layout.dbu, (box.bottom + box.top) / 2 * layout.dbu))
 
     # Name each net by the instance pins that it joins in the top circuit
     circuit = l2n.netlist().circuit_by_name(top.name)
-    for (circuit_name, cluster), row in nets.items():
+    for (_, circuit_name, cluster), row in nets.items():
         row["pins"] = []
         row["circuit"] = circuit_name
         if circuit_name != top.name:
@@ -269,9 +276,14 @@ def main():
 
     rows = []
     for depth, (name, kind, _, _, _) in enumerate(STACK):
+        if kind != "metal":
+            continue
         started = time.time()
-        found = judge_layer(layout, top, depth, name, kind, rules[name], args.threads)
-        log(f"{name}: {len(found)} nets over the limit ({time.time() - started:.0f} s)")
+        found = judge_layers(layout, top, depth, rules, args.threads)
+        judged = [entry[0] for entry in STACK[depth:depth + 2] if entry[0] == name or entry[1] == "cut"]
+        for layer in judged:
+            log(f"{layer}: {sum(row['layer'] == layer for row in found)} nets over the limit")
+        log(f"{' and '.join(judged)} judged in {time.time() - started:.0f} s")
         rows.extend(found)
     name_rows(rows, layout, top, macros, placed, pin_nets, units)
 
