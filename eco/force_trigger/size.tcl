@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(FLOW_DIR)/lib/extract.tcl
 source $::env(FLOW_DIR)/lib/eco.tcl
+source $::env(FLOW_DIR)/lib/floorplan.tcl
 source $::env(FLOW_DIR)/lib/sizing.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 set ::clock_tree_built 1
@@ -16,16 +17,10 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
 }
 
 # Size up the cells that drive a pin over its limit, as the base flow does after its own ECO
-set before [net_signatures]
-set kept [cell_masters]
-global_route -start_incremental
-set sized [size_up_overloaded_drivers 4 $out_dir/force_trigger_overloads.rpt sky130_fd_sc_hd__buf_8]
-puts "eco: $sized cells sized up or added on the extracted wires"
-
-if {[route_changed_nets $before $kept force_trigger_sized] > 0} {
-    # Save before extracting, since extraction drops the router's patches
-    write_db $out_dir/force_trigger_sized.odb
-    extract_corners $out_dir/force_trigger_sized
+set changed [size_until_clean force_trigger_sized 3 $out_dir/force_trigger_overloads.rpt \
+    sky130_fd_sc_hd__buf_8]
+if {$changed > 0} {
+    puts "eco: $changed nets changed by sizing on the extracted wires"
     report_stage force_trigger_sized
 } else {
     file copy -force $out_dir/force_trigger_routed.odb $out_dir/force_trigger_sized.odb

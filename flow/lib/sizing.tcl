@@ -91,3 +91,35 @@ proc size_up_overloaded_drivers {rounds report buffer_master} {
     }
     return $total
 }
+
+# Size up drivers on the extracted wires, route the changes and extract again, until no pin is over
+# its limit or a pass changes nothing. Routing can itself leave a pin over, on a new net or through
+# the antenna diodes that it adds, so each pass is judged on the wires of the one before. A pin that
+# is over while its driver is at its largest drive gets buffers along its wire from repair_design.
+# The database and the extraction are written as STAGE. Returns the number of nets changed.
+proc size_until_clean {stage passes report buffer_master} {
+    set total 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set before [net_signatures]
+        set kept [cell_masters]
+        global_route -start_incremental
+        set sized [size_up_overloaded_drivers 4 $report $buffer_master]
+        set left [llength [overloaded_drivers $report]]
+        puts "flow: sizing pass $pass: $sized cells sized up or added, $left drivers still overloaded"
+        if {$left > 0} {
+            hold_pin_drivers
+            repair_design -verbose
+            restore_pin_drivers
+        }
+        set changed [route_changed_nets $before $kept $stage]
+        if {$changed == 0} {
+            break
+        }
+        incr total $changed
+
+        # Save before extracting, since extraction drops the router's patches
+        write_db $::env(OUT_DIR)/$stage.odb
+        extract_corners $::env(OUT_DIR)/$stage
+    }
+    return $total
+}

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/lib/repair.tcl
 source $::env(FLOW_DIR)/lib/extract.tcl
 source $::env(FLOW_DIR)/lib/eco.tcl
+source $::env(FLOW_DIR)/lib/floorplan.tcl
 source $::env(FLOW_DIR)/lib/sizing.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 set ::clock_tree_built 1
@@ -17,16 +18,9 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
 # Size up the cells that drive a pin over its limit on the extracted wires. The ECO's repair sees no
 # parasitics on the nets that it makes, so a buffer that it inserts can be left on a long wire: a
 # clkbuf_1 drove 950 um and 153 fF with 2.8 ns of slew in one layout.
-set before [net_signatures]
-set kept [cell_masters]
-global_route -start_incremental
-set sized [size_up_overloaded_drivers 4 $::env(OUT_DIR)/12_eco_size_overloads.rpt sky130_fd_sc_hd__buf_8]
-puts "flow: $sized cells sized up or added"
-
-if {[route_changed_nets $before $kept 12_eco_size] > 0} {
-    # Save before extracting, since extraction drops the router's patches
-    write_stage 12_eco_size
-    extract_corners $::env(OUT_DIR)/12_eco_size
+if {[size_until_clean 12_eco_size 3 $::env(OUT_DIR)/12_eco_size_overloads.rpt \
+        sky130_fd_sc_hd__buf_8] > 0} {
+    puts "flow: wrote $::env(OUT_DIR)/12_eco_size.odb"
     report_stage 12_eco_size
     report_check_types -max_slew -max_capacitance -violators
 } else {
