@@ -92,10 +92,40 @@ proc size_up_overloaded_drivers {rounds report buffer_master} {
     return $total
 }
 
+# Split the net of a driver at its largest drive with a buffer halfway between the driver and the
+# centre of its loads, which then drives them all
+proc buffer_along_wire {name master} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    set x 0.0
+    set y 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr loads
+        }
+    }
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {(($x / $loads) + ([$box xMin] + [$box xMax]) / 2.0) / 2.0 / $dbu}]
+    set y [expr {(($y / $loads) + ([$box yMin] + [$box yMax]) / 2.0) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $master -net [$net getName] -location [list $x $y] -buffer_name wire_split_[$inst getId]
+    puts "flow: $name is at its largest drive, wire_split_[$inst getId] put halfway to its $loads loads at ([format %.1f $x], [format %.1f $y])"
+}
+
 # Size up drivers on the extracted wires, route the changes and extract again, until no pin is over
 # its limit or a pass changes nothing. Routing can itself leave a pin over, on a new net or through
 # the antenna diodes that it adds, so each pass is judged on the wires of the one before. A pin that
-# is over while its driver is at its largest drive gets buffers along its wire from repair_design.
+# is over while its driver is at its largest drive gets a buffer halfway along its wire.
 # The database and the extraction are written as STAGE. Returns the number of nets changed.
 proc size_until_clean {stage passes report buffer_master} {
     set total 0
@@ -104,12 +134,10 @@ proc size_until_clean {stage passes report buffer_master} {
         set kept [cell_masters]
         global_route -start_incremental
         set sized [size_up_overloaded_drivers 4 $report $buffer_master]
-        set left [llength [overloaded_drivers $report]]
-        puts "flow: sizing pass $pass: $sized cells sized up or added, $left drivers still overloaded"
-        if {$left > 0} {
-            hold_pin_drivers
-            repair_design -verbose
-            restore_pin_drivers
+        set left [overloaded_drivers $report]
+        puts "flow: sizing pass $pass: $sized cells sized up or added, [llength $left] drivers still overloaded"
+        foreach name $left {
+            buffer_along_wire $name $buffer_master
         }
         set changed [route_changed_nets $before $kept $stage]
         if {$changed == 0} {
