@@ -21,6 +21,12 @@ another run, the other figures (outline, macros, pins and straps, which release 
 change) were read from the layout of the sign-off of commit 01e8ce8 (run record
 signoff_sixth.rst).
 
+The GDS of the release 1.2 layout breaks the kit's antenna rule on 30 met3 nets inside the
+block. The views under ``views/`` are now those of the layout of commit 8762be9, which repairs
+them with 380 more diodes and one more buffer, and keeps the outline, pins, netlist function,
+clocks and port budgets (run record Antenna ratios in the GDS). Its sign-off figures are in the
+README. The clock and interface figures in this guide were not read again from it.
+
 Release 1.3
 -----------
 
@@ -752,7 +758,14 @@ breaks the rule in the merged GDS. The diffusion of an output's driver counts as
 which raises the allowed ratio of the net that it drives through the kit's PWL rules. The
 partial areas serve a checker that follows the LEF's hierarchical method: it adds the block's
 metal on a layer to yours on the same layer before it takes the ratio. The block's wires on
-these nets are short next to a chip route, the largest being 66.9 um2 of met3 on
-``scan_in[3]``. OpenROAD reads every gate and diffusion figure into its database (read back by
+these nets are short next to a chip route, the largest being 75.7 um2 of met3 on
+``scan_in[5]``. OpenROAD reads every gate and diffusion figure into its database (read back by
 the view check), and it reads the partial areas without a warning. Whether its checker adds
 the partial areas to your metal was not tested.
+
+Note that the kit's LEF gives the pin of ``sky130_fd_sc_hd__diode_2`` a gate area of 0.4347 um2,
+so a checker that reads it counts every diode as a gate and reports ratios several times too
+low on a net that carries diodes. The block's flow reads a copy without that gate area, and
+gives each SRAM input the gate area that it reaches in the macro's layout (0.600 um2, 0.222 um2
+on the clocks), which the kit's LEF leaves out. Read your top level's ratios the same way, or
+from the GDS (``scripts/antenna_gds.py`` reads any layout of this kit).

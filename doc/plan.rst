@@ -637,7 +637,7 @@ skew. The routed layout's chain list is ``build/flow/10_cts_scan_chains.txt``.
 Checks
 ~~~~~~
 
-``make check`` is the test command that CI runs. It runs 20 checks in order and ends with a line
+``make check`` is the test command that CI runs. It runs 21 checks in order and ends with a line
 of counts: the reference model tests of both releases, the fault tests of the project's own
 checks, the sign-off groups that need only the sources (lock, design, bench, coverage and
 mutants, and lock, design and bench of the ECO's patched sources), the four-state reset
@@ -692,6 +692,15 @@ command does not measure.
        (``make eco-reset-reach``)
      - ``make test-reset-reach`` (the release 1.2 netlist, whose 43 APB holding registers it
        must report, and nothing else)
+   * - antenna ratios of the GDS
+     - every gate's ratio of metal side area (li1, met1 to met5) and of cut area to gate area,
+       against the limit that the diffusion on its net allows by the technology LEF's PWL
+       tables. Gates, diffusion and metal come from the streamed GDS, inside the cells and SRAMs
+       too, and each layer is judged on the nets that exist when it is etched, so a driver or
+       diode counts only where a lower layer joins it to the gate (``make antenna-gds``,
+       ``make eco-antenna-gds``)
+     - ``make test-antenna-gds`` (a small layout with two gates over the met3 limit, one of
+       them with a diode that only met4 joins)
 
 The SDC sets no slew limit on clock paths (``set_max_transition -clock_path``), so no clock-pin
 slew check of the project's own applies, and the sign-off's ``clocks`` check judges clock slew.
@@ -838,17 +847,24 @@ wire. The stage after the ECO (``12_eco_size``) reads the ECO's extraction, size
 of every pin over its slew or load limit to the next drive on the approved list, puts a
 ``buf_8`` at the output of a driver that has no larger drive, routes the changed nets and
 extracts again. A new drive leaves the extracted wires in place, so each of up to four rounds
-is judged on them again. The stage sizes and buffers drivers only, so a miss that needs a
-buffer along a wire would stay for the sign-off to find.
+is judged on them again. The routing of the changed nets, and the antenna diodes that it
+brings, can leave a pin over again, so the stage repeats on its own extraction, up to three
+passes, until no pin is over. A driver that is already at its largest drive then gets a
+``buf_8`` halfway between it and the centre of its loads.
 
-**Antenna diodes.** Diodes go only where the routed wires put a net over the kit's ratios. After
-global routing, the stage moves long wires up a layer near the gates that they reach (jumpers,
-three rounds with no margin), which costs no cell. The detailed routing stage then checks every
-net, inserts diodes on the ones that fail, routes again and checks again, up to three times, and
-the ECO stage does the same after its own routing. Release 1.1 repaired with diodes on the global
-routes with a 30% margin, which put 2,763 diodes on 732 nets, where its routed wires broke the
-rule on 255 nets without any diode. Without jumpers, the first layout of release 1.2 had 624
-nets over after detailed routing and took 1,866 diodes.
+**Antenna diodes.** Diodes go only where the routed wires put a net over the kit's ratios. The
+router's checker reads the antenna figures of the run-time cell and SRAM LEFs. In them the
+diode's pin has no gate area, because the kit's LEF gives it 0.4347 um2 and the checker then
+counts every inserted diode as a gate, which divides the very ratio that the diode should
+raise the limit of. Each SRAM input carries the gate area that it reaches in the macro's own
+layout (0.600 um2, 0.222 um2 on the clocks), which the kit's LEF leaves out. After global
+routing, the stage moves long wires up a layer near the gates that they reach (jumpers, three
+rounds with no margin), which costs no cell. After detailed routing, and after the routing of
+every ECO step, diodes go on every net over 90% of a limit, are routed, and the round repeats
+while diodes go in, up to six times, since one round puts at most ten diodes on a gate. The
+margin covers the SRAMs' inner metal, which the router's checker does not see, and the
+difference between its reading of the wires and the GDS. ``make antenna-gds`` then judges the
+streamed GDS itself, with every gate, diffusion and wire inside the cells and SRAMs.
 
 **Hold.** Hold repair runs at ff_n40C_1v95 in both modes with a margin of 0.1 ns
 (``HOLD_MARGIN``) over the SDC's 50 ps, at the clock tree stage, after global routing and in
