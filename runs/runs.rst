@@ -468,6 +468,47 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 576,829 (cells)
      - eco_apb_holding_enable.rst
 
+   * - release 1.2 flow rebuilt on this machine, GDS antenna check
+     - 8ac444c
+     - GDS: 30 nets over an antenna ratio on met3 (sign-off ``antenna`` had passed)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - antenna_diode_gate_area.rst
+   * - corrected diode and SRAM gate areas, routed repair with a 10% margin
+     - 4be3a8c
+     - sign-off with ``--record``: FAIL ``electrical``, one pin at 0.7616 ns of 0.75 ns slew
+     - +0.334
+     - 0.000
+     - +0.055 (ff)
+     - not read
+     - 0
+     - 577,807 (cells)
+     - antenna_diode_gate_area.rst
+   * - sizing stage in passes, a buffer halfway along a wire
+     - 8762be9
+     - sign-off with ``--record`` (SIGNOFF PASS, 31 passed); GDS: no net over an antenna ratio
+     - +0.334
+     - 0.000
+     - +0.055 (ff)
+     - not read
+     - 0
+     - 577,824 (cells)
+     - antenna_diode_gate_area.rst
+   * - forced trigger ECO on the layout of 8762be9
+     - 8762be9
+     - sign-off of the ECO with ``--record`` (SIGNOFF PASS, 32 passed); GDS: no net over an antenna ratio
+     - +0.334
+     - 0.000
+     - +0.055 (ff)
+     - not read
+     - 0
+     - 579,036 (cells)
+     - antenna_diode_gate_area.rst
+
 Sign-off verdicts
 -----------------
 
@@ -488,3 +529,8 @@ The uninterrupted ``make signoff`` of the release 1.3 ECO with the holding regis
 passed release 1.2 and failed the ECO's ``rebuilt`` and ``record``, because the committed ECO
 views and figures were those of the forced trigger alone. The views were renewed, and a
 ``--record`` run and release runs of both configurations on the same build passed.
+
+The GDS of the release 1.2 layout broke the antenna rule on 30 nets that the sign-off's
+``antenna`` check had passed, because the router's checker counted the kit's diodes as gates.
+Both layouts of 8762be9 passed with ``--record`` after their views were renewed, and no
+uninterrupted ``make signoff`` has judged them.
