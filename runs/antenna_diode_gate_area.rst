@@ -163,6 +163,12 @@ fault test, approved cells, floorplan, scan shift, clock report, reset reach). T
 reset simulation and the inside testbenches read only the sources, which did not change, and
 were run here only in CI, on the base sources.
 
+With the views and ``runs/signoff.csv`` committed (0b0ee8c), plain runs of both
+configurations on the same build compared ``rebuilt`` and ``record`` too::
+
+    SIGNOFF PASS trigger_engine: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS trigger_engine_force: 33 passed; not applicable: levels
+
 What was not checked
 --------------------
 

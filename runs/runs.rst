@@ -508,6 +508,16 @@ placement parasitics. Area is the design area that OpenROAD reports (cells and m
      - 0
      - 579,036 (cells)
      - antenna_diode_gate_area.rst
+   * - both layouts of 8762be9, views and figures committed
+     - 0b0ee8c
+     - sign-off of both configurations (SIGNOFF PASS, 32 and 33 passed, ``record`` compared)
+     - +0.334
+     - 0.000
+     - +0.055 (ff)
+     - not read
+     - 0
+     - 577,824 and 579,036 (cells)
+     - antenna_diode_gate_area.rst
 
 Sign-off verdicts
 -----------------

@@ -124,8 +124,10 @@ Both layouts were built from the layout inputs of commit 8762be9 and judged with
 renewed: `make signoff-run SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS trigger_engine: 31 passed;
 not applicable: frozen, levels, record`, and `make eco-signoff-run SIGNOFF_FLAGS=--record` gave
 `SIGNOFF PASS trigger_engine_force: 32 passed; not applicable: levels, record`, and the GDS
-antenna check found no net over a ratio in either layout. No uninterrupted `make signoff` has
-judged them. Release 1.2's own release build keeps the figures of its run record, and its GDS
+antenna check found no net over a ratio in either layout. With the views and figures committed
+(0b0ee8c), plain runs on the same build gave `SIGNOFF PASS trigger_engine: 32 passed; not
+applicable: frozen, levels` and `SIGNOFF PASS trigger_engine_force: 33 passed; not applicable:
+levels`. No uninterrupted `make signoff` has judged them. Release 1.2's own release build keeps the figures of its run record, and its GDS
 breaks the antenna rule on 30 nets. Power and IR drop are estimates.
 
 | Figure | Limit or goal | Base layout, 8762be9 | ECO'd layout, 8762be9 |
